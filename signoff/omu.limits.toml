@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 64000                  # planned size, from the trial synthesis at open-object capacity 128
 
 [limits]
 ir_drop_pct = 3
@@ -76,3 +76,8 @@ max = 26
 figure = "point_latency_spread"
 value = "bench_max_point_latency - bench_min_point_latency"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 71400
+max = 71450
