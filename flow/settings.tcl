@@ -13,7 +13,11 @@ set pin_layer_vertical M5
 set pin_corner_avoidance 4.0
 
 # ROUTING
-set signal_layers M1-M7
+# Signal wires start on M2, and M1 serves only for pin access. The cells' contacts under their M1 pins are not in
+# the library's abstract, so the router cannot see them: an M1 wire drawn across a pin over a contact covers both
+# edges of the pin there, and the contact is then no longer as wide as its M1 (the deck's rule V0.M1.AUX.3). The
+# base's last full run had one such wire (runs/drc_v0_m1.rst).
+set signal_layers M2-M7
 set clock_layers M4-M7
 
 # PLACEMENT
