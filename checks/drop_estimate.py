@@ -1,4 +1,5 @@
-"""Static drop estimate per rail before routing, from the placed grid, the memories' estimates and the cells' power."""
+"""Static drop estimate per rail for planning the grid, from the placed grid, the memories' estimates and the cells'
+power. It reports a figure and judges nothing: the drop target is judged on the routed layout by the sign-off."""
 
 import argparse
 import os
@@ -7,7 +8,6 @@ import shlex
 import subprocess
 import sys
 
-LIMIT_PCT = 3.0
 RAILS = ("VDD", "VSS")
 SUPPLY = 0.7  # typical corner
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow"))
@@ -20,24 +20,19 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--timer", required=True, help="command line of the open timer, up to its script")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--limit", type=float, default=LIMIT_PCT)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
     # BUMPS
-    # The same feed points as the sign-off's sources, each a square of its strap's width. With OMU_CORRUPT set,
-    # each rail keeps only its first bump.
+    # The same feed points as the sign-off's sources, each a square of its strap's width.
     try:
         points = bumps.bumps(*bumps.read_def(args.def_path))
     except SystemExit as error:
         print(f"DROP FAIL no bumps: {error}")
         return 1
-    corrupt = bool(os.environ.get("OMU_CORRUPT"))
-    if corrupt:
-        print("DROP bad input: one bump a rail")
     for rail in RAILS:
-        found = points.get(rail, [])[:3] if corrupt else points.get(rail, [])
+        found = points.get(rail, [])
         if not found:
             print(f"DROP FAIL no bump on {rail}")
             return 1
@@ -109,11 +104,15 @@ def main():
         worst = max(worst, percent)
         print(f"DROP {rail}: worst static drop {1000.0 * drop:.2f} mV, {percent:.2f}% of {reference:.2f} V")
 
-    verdict = "PASS" if worst <= args.limit else "FAIL"
-    print(f"DROP {verdict} worst rail {worst:.2f}% against {args.limit:g}%. This is an estimate before routing: "
-          f"cell power from the timer at an assumed input activity, memory power with the specification's estimates, "
-          f"bumps modelled by their footprint on the M9 straps.")
-    return 0 if verdict == "PASS" else 1
+    activity = re.search(r"^DROP activity: (\S+)", text, re.M)
+    if not activity:
+        print(f"DROP FAIL no activity in the log {log_path}")
+        return 1
+    print(f"DROP ESTIMATE worst rail {worst:.2f}% of the supply, vectorless, before routing: an activity of "
+          f"{activity.group(1)} at every cell input, cells {cell_mw:.1f} mW from the timer at the typical corner, "
+          f"memories {memory_mw:.1f} mW from the specification's estimates, bumps by their footprint on the M9 straps. "
+          f"It plans the grid and judges nothing.")
+    return 0
 
 
 if __name__ == "__main__":

@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
 
 # POWER
 set_power_activity -input -activity $activity
-puts "DROP cell power at input activity $activity"
+puts "DROP activity: $activity"
 report_power
 set macro_mw 0.0
 set macro_count 0
