@@ -70,9 +70,10 @@ stitch: $(BUILD)/scan_stitch.def
 detail: $(BUILD)/detail.def
 
 # BUMPS
-# The sign-off's supply sources follow the M9 straps of the grid, so they are written again after the outline moves.
+# The sign-off's supply sources follow the M9 straps of the grid. Both configurations take them from the same run of
+# the script, so that the base and the ECO are judged on the same bumps.
 bumps: $(BUILD)/power.def flow/bumps.py
-	$(PYTHON) flow/bumps.py $(BUILD)/power.def signoff/omu.toml
+	$(PYTHON) flow/bumps.py $(BUILD)/power.def signoff/omu.toml signoff/omu_eco.toml
 
 # PICTURE
 # OpenROAD draws the placed design, and doc/omu_placed.png is that picture cut down to 900 pixels and 64 colours.

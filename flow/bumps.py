@@ -68,7 +68,9 @@ def bumps(origin, straps):
 
 
 def main():
-    power_def, config = sys.argv[1:3]
+    power_def, configs = sys.argv[1], sys.argv[2:]
+    if not configs:
+        sys.exit("usage: bumps.py POWER_DEF CONFIG...")
     points = bumps(*read_def(power_def))
     lines = [BEGIN, "[power.sources]"]
     for net in ("VDD", "VSS"):
@@ -77,13 +79,16 @@ def main():
         lines.append("]")
     lines.append(END)
 
-    text = open(config).read()
     block = "\n".join(lines)
-    if BEGIN in text:
-        text = text[:text.index(BEGIN)] + block + text[text.index(END) + len(END):]
-    else:
-        text = text.rstrip("\n") + "\n\n" + block + "\n"
-    open(config, "w").write(text)
+    for config in configs:
+        text = open(config).read()
+        if BEGIN in text:
+            text = text[:text.index(BEGIN)] + block + text[text.index(END) + len(END):]
+        elif "[power.sources]" in text:
+            sys.exit(f"{config} has supply sources that this script did not write")
+        else:
+            text = text.rstrip("\n") + "\n\n" + block + "\n"
+        open(config, "w").write(text)
 
 
 if __name__ == "__main__":

@@ -80,154 +80,190 @@ model = ["tb/macros/fakeram7_256x256.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
-# BUMPS (a copy of the base configuration's list, which follows the power grid)
+# BUMPS (written by flow/bumps.py from the power grid; do not edit by hand)
 [power.sources]
 VDD = [
-  ["M9", 39.660, 55.860],
-  ["M9", 39.660, 63.860],
-  ["M9", 39.660, 71.860],
-  ["M9", 39.660, 105.860],
-  ["M9", 39.660, 113.860],
-  ["M9", 39.660, 121.860],
-  ["M9", 39.660, 155.860],
-  ["M9", 39.660, 163.860],
-  ["M9", 39.660, 171.860],
-  ["M9", 39.660, 205.860],
-  ["M9", 39.660, 213.860],
-  ["M9", 39.660, 221.860],
-  ["M9", 89.660, 55.860],
-  ["M9", 89.660, 63.860],
-  ["M9", 89.660, 71.860],
-  ["M9", 89.660, 105.860],
-  ["M9", 89.660, 113.860],
-  ["M9", 89.660, 121.860],
-  ["M9", 89.660, 155.860],
-  ["M9", 89.660, 163.860],
-  ["M9", 89.660, 171.860],
-  ["M9", 89.660, 205.860],
-  ["M9", 89.660, 213.860],
-  ["M9", 89.660, 221.860],
-  ["M9", 139.660, 55.860],
-  ["M9", 139.660, 63.860],
-  ["M9", 139.660, 71.860],
-  ["M9", 139.660, 105.860],
-  ["M9", 139.660, 113.860],
-  ["M9", 139.660, 121.860],
-  ["M9", 139.660, 155.860],
-  ["M9", 139.660, 163.860],
-  ["M9", 139.660, 171.860],
-  ["M9", 139.660, 205.860],
-  ["M9", 139.660, 213.860],
-  ["M9", 139.660, 221.860],
-  ["M9", 189.660, 55.860],
-  ["M9", 189.660, 63.860],
-  ["M9", 189.660, 71.860],
-  ["M9", 189.660, 105.860],
-  ["M9", 189.660, 113.860],
-  ["M9", 189.660, 121.860],
-  ["M9", 189.660, 155.860],
-  ["M9", 189.660, 163.860],
-  ["M9", 189.660, 171.860],
-  ["M9", 189.660, 205.860],
-  ["M9", 189.660, 213.860],
-  ["M9", 189.660, 221.860],
-  ["M9", 239.660, 55.860],
-  ["M9", 239.660, 63.860],
-  ["M9", 239.660, 71.860],
-  ["M9", 239.660, 105.860],
-  ["M9", 239.660, 113.860],
-  ["M9", 239.660, 121.860],
-  ["M9", 239.660, 155.860],
-  ["M9", 239.660, 163.860],
-  ["M9", 239.660, 171.860],
-  ["M9", 239.660, 205.860],
-  ["M9", 239.660, 213.860],
-  ["M9", 239.660, 221.860],
-  ["M9", 289.660, 55.860],
-  ["M9", 289.660, 63.860],
-  ["M9", 289.660, 71.860],
-  ["M9", 289.660, 105.860],
-  ["M9", 289.660, 113.860],
-  ["M9", 289.660, 121.860],
-  ["M9", 289.660, 155.860],
-  ["M9", 289.660, 163.860],
-  ["M9", 289.660, 171.860],
-  ["M9", 289.660, 205.860],
-  ["M9", 289.660, 213.860],
-  ["M9", 289.660, 221.860],
+  ["M9", 39.660, 19.160],
+  ["M9", 39.660, 27.160],
+  ["M9", 39.660, 35.160],
+  ["M9", 39.660, 69.160],
+  ["M9", 39.660, 77.160],
+  ["M9", 39.660, 85.160],
+  ["M9", 39.660, 119.160],
+  ["M9", 39.660, 127.160],
+  ["M9", 39.660, 135.160],
+  ["M9", 39.660, 169.160],
+  ["M9", 39.660, 177.160],
+  ["M9", 39.660, 185.160],
+  ["M9", 39.660, 219.160],
+  ["M9", 39.660, 227.160],
+  ["M9", 39.660, 235.160],
+  ["M9", 89.660, 19.160],
+  ["M9", 89.660, 27.160],
+  ["M9", 89.660, 35.160],
+  ["M9", 89.660, 69.160],
+  ["M9", 89.660, 77.160],
+  ["M9", 89.660, 85.160],
+  ["M9", 89.660, 119.160],
+  ["M9", 89.660, 127.160],
+  ["M9", 89.660, 135.160],
+  ["M9", 89.660, 169.160],
+  ["M9", 89.660, 177.160],
+  ["M9", 89.660, 185.160],
+  ["M9", 89.660, 219.160],
+  ["M9", 89.660, 227.160],
+  ["M9", 89.660, 235.160],
+  ["M9", 139.660, 19.160],
+  ["M9", 139.660, 27.160],
+  ["M9", 139.660, 35.160],
+  ["M9", 139.660, 69.160],
+  ["M9", 139.660, 77.160],
+  ["M9", 139.660, 85.160],
+  ["M9", 139.660, 119.160],
+  ["M9", 139.660, 127.160],
+  ["M9", 139.660, 135.160],
+  ["M9", 139.660, 169.160],
+  ["M9", 139.660, 177.160],
+  ["M9", 139.660, 185.160],
+  ["M9", 139.660, 219.160],
+  ["M9", 139.660, 227.160],
+  ["M9", 139.660, 235.160],
+  ["M9", 189.660, 19.160],
+  ["M9", 189.660, 27.160],
+  ["M9", 189.660, 35.160],
+  ["M9", 189.660, 69.160],
+  ["M9", 189.660, 77.160],
+  ["M9", 189.660, 85.160],
+  ["M9", 189.660, 119.160],
+  ["M9", 189.660, 127.160],
+  ["M9", 189.660, 135.160],
+  ["M9", 189.660, 169.160],
+  ["M9", 189.660, 177.160],
+  ["M9", 189.660, 185.160],
+  ["M9", 189.660, 219.160],
+  ["M9", 189.660, 227.160],
+  ["M9", 189.660, 235.160],
+  ["M9", 239.660, 19.160],
+  ["M9", 239.660, 27.160],
+  ["M9", 239.660, 35.160],
+  ["M9", 239.660, 69.160],
+  ["M9", 239.660, 77.160],
+  ["M9", 239.660, 85.160],
+  ["M9", 239.660, 119.160],
+  ["M9", 239.660, 127.160],
+  ["M9", 239.660, 135.160],
+  ["M9", 239.660, 169.160],
+  ["M9", 239.660, 177.160],
+  ["M9", 239.660, 185.160],
+  ["M9", 239.660, 219.160],
+  ["M9", 239.660, 227.160],
+  ["M9", 239.660, 235.160],
+  ["M9", 289.660, 19.160],
+  ["M9", 289.660, 27.160],
+  ["M9", 289.660, 35.160],
+  ["M9", 289.660, 69.160],
+  ["M9", 289.660, 77.160],
+  ["M9", 289.660, 85.160],
+  ["M9", 289.660, 119.160],
+  ["M9", 289.660, 127.160],
+  ["M9", 289.660, 135.160],
+  ["M9", 289.660, 169.160],
+  ["M9", 289.660, 177.160],
+  ["M9", 289.660, 185.160],
+  ["M9", 289.660, 219.160],
+  ["M9", 289.660, 227.160],
+  ["M9", 289.660, 235.160],
 ]
 VSS = [
-  ["M9", 14.660, 30.860],
-  ["M9", 14.660, 38.860],
-  ["M9", 14.660, 46.860],
-  ["M9", 14.660, 80.860],
-  ["M9", 14.660, 88.860],
-  ["M9", 14.660, 96.860],
-  ["M9", 14.660, 130.860],
-  ["M9", 14.660, 138.860],
-  ["M9", 14.660, 146.860],
-  ["M9", 14.660, 180.860],
-  ["M9", 14.660, 188.860],
-  ["M9", 14.660, 196.860],
-  ["M9", 64.660, 30.860],
-  ["M9", 64.660, 38.860],
-  ["M9", 64.660, 46.860],
-  ["M9", 64.660, 80.860],
-  ["M9", 64.660, 88.860],
-  ["M9", 64.660, 96.860],
-  ["M9", 64.660, 130.860],
-  ["M9", 64.660, 138.860],
-  ["M9", 64.660, 146.860],
-  ["M9", 64.660, 180.860],
-  ["M9", 64.660, 188.860],
-  ["M9", 64.660, 196.860],
-  ["M9", 114.660, 30.860],
-  ["M9", 114.660, 38.860],
-  ["M9", 114.660, 46.860],
-  ["M9", 114.660, 80.860],
-  ["M9", 114.660, 88.860],
-  ["M9", 114.660, 96.860],
-  ["M9", 114.660, 130.860],
-  ["M9", 114.660, 138.860],
-  ["M9", 114.660, 146.860],
-  ["M9", 114.660, 180.860],
-  ["M9", 114.660, 188.860],
-  ["M9", 114.660, 196.860],
-  ["M9", 164.660, 30.860],
-  ["M9", 164.660, 38.860],
-  ["M9", 164.660, 46.860],
-  ["M9", 164.660, 80.860],
-  ["M9", 164.660, 88.860],
-  ["M9", 164.660, 96.860],
-  ["M9", 164.660, 130.860],
-  ["M9", 164.660, 138.860],
-  ["M9", 164.660, 146.860],
-  ["M9", 164.660, 180.860],
-  ["M9", 164.660, 188.860],
-  ["M9", 164.660, 196.860],
-  ["M9", 214.660, 30.860],
-  ["M9", 214.660, 38.860],
-  ["M9", 214.660, 46.860],
-  ["M9", 214.660, 80.860],
-  ["M9", 214.660, 88.860],
-  ["M9", 214.660, 96.860],
-  ["M9", 214.660, 130.860],
-  ["M9", 214.660, 138.860],
-  ["M9", 214.660, 146.860],
-  ["M9", 214.660, 180.860],
-  ["M9", 214.660, 188.860],
-  ["M9", 214.660, 196.860],
-  ["M9", 264.660, 30.860],
-  ["M9", 264.660, 38.860],
-  ["M9", 264.660, 46.860],
-  ["M9", 264.660, 80.860],
-  ["M9", 264.660, 88.860],
-  ["M9", 264.660, 96.860],
-  ["M9", 264.660, 130.860],
-  ["M9", 264.660, 138.860],
-  ["M9", 264.660, 146.860],
-  ["M9", 264.660, 180.860],
-  ["M9", 264.660, 188.860],
-  ["M9", 264.660, 196.860],
+  ["M9", 14.660, 19.160],
+  ["M9", 14.660, 27.160],
+  ["M9", 14.660, 35.160],
+  ["M9", 14.660, 69.160],
+  ["M9", 14.660, 77.160],
+  ["M9", 14.660, 85.160],
+  ["M9", 14.660, 119.160],
+  ["M9", 14.660, 127.160],
+  ["M9", 14.660, 135.160],
+  ["M9", 14.660, 169.160],
+  ["M9", 14.660, 177.160],
+  ["M9", 14.660, 185.160],
+  ["M9", 14.660, 219.160],
+  ["M9", 14.660, 227.160],
+  ["M9", 14.660, 235.160],
+  ["M9", 64.660, 19.160],
+  ["M9", 64.660, 27.160],
+  ["M9", 64.660, 35.160],
+  ["M9", 64.660, 69.160],
+  ["M9", 64.660, 77.160],
+  ["M9", 64.660, 85.160],
+  ["M9", 64.660, 119.160],
+  ["M9", 64.660, 127.160],
+  ["M9", 64.660, 135.160],
+  ["M9", 64.660, 169.160],
+  ["M9", 64.660, 177.160],
+  ["M9", 64.660, 185.160],
+  ["M9", 64.660, 219.160],
+  ["M9", 64.660, 227.160],
+  ["M9", 64.660, 235.160],
+  ["M9", 114.660, 19.160],
+  ["M9", 114.660, 27.160],
+  ["M9", 114.660, 35.160],
+  ["M9", 114.660, 69.160],
+  ["M9", 114.660, 77.160],
+  ["M9", 114.660, 85.160],
+  ["M9", 114.660, 119.160],
+  ["M9", 114.660, 127.160],
+  ["M9", 114.660, 135.160],
+  ["M9", 114.660, 169.160],
+  ["M9", 114.660, 177.160],
+  ["M9", 114.660, 185.160],
+  ["M9", 114.660, 219.160],
+  ["M9", 114.660, 227.160],
+  ["M9", 114.660, 235.160],
+  ["M9", 164.660, 19.160],
+  ["M9", 164.660, 27.160],
+  ["M9", 164.660, 35.160],
+  ["M9", 164.660, 69.160],
+  ["M9", 164.660, 77.160],
+  ["M9", 164.660, 85.160],
+  ["M9", 164.660, 119.160],
+  ["M9", 164.660, 127.160],
+  ["M9", 164.660, 135.160],
+  ["M9", 164.660, 169.160],
+  ["M9", 164.660, 177.160],
+  ["M9", 164.660, 185.160],
+  ["M9", 164.660, 219.160],
+  ["M9", 164.660, 227.160],
+  ["M9", 164.660, 235.160],
+  ["M9", 214.660, 19.160],
+  ["M9", 214.660, 27.160],
+  ["M9", 214.660, 35.160],
+  ["M9", 214.660, 69.160],
+  ["M9", 214.660, 77.160],
+  ["M9", 214.660, 85.160],
+  ["M9", 214.660, 119.160],
+  ["M9", 214.660, 127.160],
+  ["M9", 214.660, 135.160],
+  ["M9", 214.660, 169.160],
+  ["M9", 214.660, 177.160],
+  ["M9", 214.660, 185.160],
+  ["M9", 214.660, 219.160],
+  ["M9", 214.660, 227.160],
+  ["M9", 214.660, 235.160],
+  ["M9", 264.660, 19.160],
+  ["M9", 264.660, 27.160],
+  ["M9", 264.660, 35.160],
+  ["M9", 264.660, 69.160],
+  ["M9", 264.660, 77.160],
+  ["M9", 264.660, 85.160],
+  ["M9", 264.660, 119.160],
+  ["M9", 264.660, 127.160],
+  ["M9", 264.660, 135.160],
+  ["M9", 264.660, 169.160],
+  ["M9", 264.660, 177.160],
+  ["M9", 264.660, 185.160],
+  ["M9", 264.660, 219.160],
+  ["M9", 264.660, 227.160],
+  ["M9", 264.660, 235.160],
 ]
 # END OF BUMPS
