@@ -1,9 +1,9 @@
 # TIMING ECO AT 800 MHZ
 # The rounds start from the routed base that the finish stage writes and keep their own outputs. The base is built
-# first (make finish BUILD=$(LATE)/front), and its synthesis folder gives the equivalence its hints.
+# first (make finish), and its synthesis folder gives the equivalence its hints.
 ECO ?= build/eco
 ECO_BASE ?= $(LATE)/final
-ECO_FRONT ?= $(LATE)/front
+ECO_FRONT ?= $(BUILD)
 ECO_ROUNDS = round1
 ECO_FINAL = $(ECO)/$(lastword $(ECO_ROUNDS))/final
 
@@ -66,4 +66,6 @@ eco-try: $(ECO_FINAL).def $(ECO)/func.sdc
 	$(SIGNOFF) run signoff/omu_eco.toml --only slack,electrical,clocks,frozen --out build/signoff/eco_try
 
 eco-signoff: $(ECO_FINAL).def $(ECO)/func.sdc
-	$(SIGNOFF) run signoff/omu_eco.toml --out build/signoff/omu_eco
+	$(MAKE) eco-eq
+	$(MAKE) eco-count
+	$(SIGNOFF) run signoff/omu_eco.toml --out build/signoff/omu_eco $(SIGNOFF_FLAGS)

@@ -6,7 +6,7 @@ PLACED ?= $(BUILD)/detail
 SYNTH_NETLIST ?= $(BUILD)/synth/omu.v
 LATE_COMMON = flow/late_setup.tcl flow/settings.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: cts route finish late-checks signoff routed-picture
+.PHONY: cts route finish late-checks signoff-base signoff routed-picture
 
 # Each stage reruns only when the content of its script, the shared files or the stage before it changes.
 $(LATE)/cts.key: $(PLACED).def $(SYNTH_NETLIST) $(LATE_COMMON) flow/cts.tcl FORCE
@@ -50,13 +50,18 @@ late-checks: $(LATE)/final.def
 	grep '^DRC' $(LATE)/finish.log; grep -q '^DRC 0 markers' $(LATE)/finish.log || status=1; \
 	exit $$status
 
-# The sign-off runs in full even when an own check fails, so that one run shows every miss; the target still fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: $(LATE)/final.def
-	status=0; \
-	$(MAKE) late-checks || status=1; \
-	$(SIGNOFF) run signoff/omu.toml --out build/signoff/omu $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+# The base's own checks and its whole sign-off, in that order. The supply sources of both configurations are first
+# written again from this build's grid. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff-base: $(LATE)/final.def
+	$(MAKE) bumps
+	$(MAKE) late-checks
+	$(SIGNOFF) run signoff/omu.toml --out build/signoff/omu $(SIGNOFF_FLAGS)
+
+# Everything from a clean checkout: the base from synthesis to GDS and its sign-off, then the ECO round on it, its
+# equivalence, its change count and its sign-off. Make stops at the first step that fails.
+signoff: signoff-base
+	$(MAKE) eco-signoff
+	@echo "SIGNOFF CHAIN PASS base and ECO"
 
 # PICTURE
 # doc/omu_routed.png is this picture, cut down to 900 pixels and 64 colours.
