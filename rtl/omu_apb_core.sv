@@ -85,12 +85,13 @@ module omu_apb_core (
   assign cal_load       = state == TABLE && cal_cmd_done && cal_cmd_op == 2'd2;
   assign cal_step       = state == TABLE && cal_cmd_done && cal_cmd_op != 2'd3;
 
+  // response_data has no reset. A core reset can come after the pclk side
+  // has seen the acknowledge, and pclk takes the data two edges later.
   always_ff @(posedge clk) begin
     if (reset) begin
       state         <= IDLE;
       busy          <= 1'b0;
       acknowledge   <= 1'b0;
-      response_data <= '0;
       cal_cmd_valid <= 1'b0;
       cal_cmd_op    <= '0;
     end else begin
