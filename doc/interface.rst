@@ -61,9 +61,19 @@ Registers
 ---------
 
 Registers are 32 bits wide and little-endian; unlisted bits read 0 and ignore writes. Every register
-but ``ID`` lives in the core. An access to a core register waits (``apb_pready`` low) for a request
-and acknowledge handshake across the clocks, about four pclk cycles. An access to an address that is
-not listed ends with ``apb_pslverr`` and reads 0. Writes to read-only registers are ignored.
+but ``ID`` lives in the core. An access to an address that is not listed ends with ``apb_pslverr`` and
+reads 0. Writes to read-only registers are ignored.
+
+An access to a core register waits (``apb_pready`` low) for a request and acknowledge handshake across
+the clocks. Counting the pclk edge that samples the setup phase as edge 0, the core raises its
+acknowledge at the fourth clk_core edge after edge 0, and ``apb_pready`` rises at the second pclk edge
+after the first one that follows the acknowledge. With clk_core at 770 or 800 MHz and pclk at 100 MHz,
+four clk_core cycles are shorter than one pclk cycle, so ``apb_pready`` rises at edge 3 for every phase
+of the two clocks: the access has exactly three wait states and takes five pclk cycles with its setup
+phase. An access whose setup phase directly follows the end of another core access, with no idle pclk
+cycle between, has one wait state more at these clocks, because it waits for the core's busy level to
+cross. ``ID``, unlisted addresses and core accesses set up once the pclk side sees the core in reset
+end without a wait state.
 
 .. table:: Register map
 
@@ -104,8 +114,10 @@ reads the entry into ``CAL_WORD0`` to ``CAL_WORD2``; a 3 writes them into all 2,
 read then adds 1 to ``CAL_INDEX`` (modulo 2,048). Any other value is ignored. The table is used in every
 point window, so a command waits for the idle window: the APB access ends only when the command is
 done, which can take up to about 2,100 clk_core cycles for a write or read (about 280 pclk cycles) and
-2,048 more for a fill. A command never disturbs a point window: entries change only between point
-windows. Points of a profile use the table as it stands at that profile's column 0.
+2,048 more for a fill. A command never disturbs a point window: a waiting command gets the table in
+cycle t0 + 2059, after the window's last table read. Points of a profile use the table as it stands at
+that profile's column 0. A core reset drops a command that is still waiting, and the table keeps the
+entry it had (specification, "Resets").
 
 Requests that meet
 ------------------
@@ -125,6 +137,12 @@ Requests that meet
    framing error in row 31 at cycle E          points leaving from E + 4 on are zeroed
    colour pixel after t0 or beyond pixel 2,047 dropped and counted
    APB access while the core is in reset       ends at once with ``apb_pslverr``
+   first access after a core reset             served normally from the fourth pclk edge after
+                                               ``rst_core_n`` rises (770 or 800 MHz)
+   calibration command waiting at a core reset dropped: ``apb_pslverr``, the entry unchanged
+   register access in flight at a core reset   normal end with the value from before the reset
+                                               if pclk sampled the acknowledge before the
+                                               reset acted, else ``apb_pslverr`` and 0
    ``presetn`` during a pending core access    the access may or may not take effect; new
                                                accesses wait until the core is idle
    ``STATUS`` event and clear in one cycle     the bit stays set

@@ -285,9 +285,33 @@ behind it is in reset.
 A core reset alone clears all core state: profiles in flight are dropped, ``pt_valid`` and
 ``rec_valid`` fall within three cycles of the pin, every label is freed, the previous row reads as 0 for
 the first profile after the reset, the configuration and status return to their reset values and the
-profile count restarts at 0. The calibration table and colour lines keep their contents. APB accesses
-to core registers and tables end at once with ``apb_pslverr`` while the core is in reset, and for up to
-three pclk cycles after it leaves reset, the time that the core's state takes to cross into pclk.
+profile count restarts at 0. The calibration table and colour lines keep their contents.
+
+APB accesses to core registers and tables end at once with ``apb_pslverr`` while the core is in reset.
+Counting the first pclk edge after clk_core edge 3 after ``rst_core_n`` rises as pclk edge 1, an
+access whose setup phase is sampled at pclk edge 3 or later is served normally. With clk_core at 770 or
+800 MHz and pclk at 100 MHz, pclk edge 3 is the third or fourth pclk edge after ``rst_core_n`` rises,
+so an access sampled at the fourth or later is served normally, and one sampled at the third may still
+end with ``apb_pslverr``. The core side keeps showing the reset until the pclk side has ended an access
+that the reset cut short, so an access whose setup phase follows that one with no idle pclk cycle also
+ends with ``apb_pslverr``.
+
+A core access in flight when ``rst_core_n`` falls ends as follows, with edge 3 counted from the fall:
+
+- A calibration command still waiting for a point window at edge 3 is dropped. The table is unchanged
+  and the access ends with ``apb_pslverr``. A command that waits for the point window of a profile is
+  written into the table at the clk_core edge that ends cycle t0 + 2059 of that profile, after the
+  window's last table read. If edge 3 is that edge or a later one, the entry is written, and the access
+  ends normally only where its acknowledge reached pclk before the reset did.
+- A register access ends normally if pclk has sampled the core's acknowledge before edge 3, and a read
+  then returns the value from before the reset. Otherwise the access ends with ``apb_pslverr`` and
+  reads 0. With clk_core at 770 or 800 MHz and pclk at 100 MHz, the access ends normally exactly when
+  edge 3 comes after the first pclk edge that follows the one that samples its setup phase. A write that
+  ends normally took effect before the reset, which then returns the register to its reset value.
+- After a core reset shorter than two pclk cycles plus two clk_core cycles, an access whose request
+  reaches the core just as the core leaves reset can be performed, although the pclk side has seen the
+  reset and ends it with ``apb_pslverr``. After a longer reset, an access that ends with
+  ``apb_pslverr`` has changed nothing but a table entry written as above.
 
 An APB reset alone leaves the core running on its last configuration. An access that the core had
 taken but not performed when ``presetn`` fell may or may not take effect. After ``presetn`` rises the

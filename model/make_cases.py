@@ -315,13 +315,17 @@ def run_apb():
     run.read(3, 9000, 'CTRL', expect=1)
     run.read(3, 9400, 'PEAK_SUM_MIN', expect=100)
     run.read(3, 9800, 'PEAK_WIDTH_MAX', expect=8)
+    # back to back: each setup phase in the pclk cycle after the access before ends
+    chain = ['BELT_THRESHOLD', 'PEAK_THRESHOLD', 'PEAK_SUM_MAX', 'CTRL', 'PEAK_SUM_MIN', 'CAL_INDEX']
+    for k, name in enumerate(chain):
+        run.read(3, 10200 + k, name, chained=k > 0)
     return run.build()
 
 
 def run_reset_core():
     run = Builder('reset_core')
     rows = [10, 14, 18]
-    for p in range(6):
+    for p in range(7):
         columns = belt()
         if p in (0, 1, 3, 4):
             raise_line(columns, 100, 140, row=rows[p % 3])
@@ -335,11 +339,23 @@ def run_reset_core():
             options['gap'] = 2
         if p == 0:
             options['colour'] = (4, 2048, 8, 17)
+        if p == 6:
+            # after the closes of profile 5, a short reset that meets a register read
+            options['gap'] = 8000
+            options['events'] = [(EVENT_CORE_RESET, 0, 1, 200)]
+            options['colour'] = (4, 0, 1, 0)
         run.profile(columns, **options)
     run.write(-1, 100, 'BELT_THRESHOLD', 0x180)
     run.write(-1, 500, 'PEAK_THRESHOLD', 0x50)
+    kept = (1234, -5, 300, -7, -100, 2)
+    run.cal_entry(0, 600, 700, *kept)
     run.read(1, 9000, 'COLOR_LATE')
     run.read(1, 9400, 'BELT_THRESHOLD', expect=0x180)
+    # a new entry 700 whose command waits for profile 1's point window, where the reset drops it
+    run.write(1, 10000, 'CAL_INDEX', 700)
+    for k, word in enumerate(CalibrationTable.to_words((-1, 2, -3, 4, 5, 1))):
+        run.write(1, 10400 + 400 * k, f'CAL_WORD{k}', word)
+    run.write(2, 100, 'CAL_COMMAND', 1, error=1)
     scenario = run.build()
     frames = timeline(scenario)
     reset_at, length = frames[2]['reset']
@@ -348,12 +364,24 @@ def run_reset_core():
     run.pending[-1] = (-1, reset_at + 100 - scenario.start, run.pending[-1][2])
     run.op(-1, reset_at + 500 - scenario.start, True, 'BELT_THRESHOLD', 0x300, error=1)
     run.op(-1, reset_at + 900 - scenario.start, False, 'ID')
-    run.op(-1, release + 2 - scenario.start, False, 'PEAK_THRESHOLD', error=2, after_core_reset=True)
+    run.op(-1, release - 30 - scenario.start, False, 'PEAK_THRESHOLD', after_core_reset=True, expect=0x40)
     run.op(-1, release + 400 - scenario.start, False, 'BELT_THRESHOLD')
     run.op(-1, release + 800 - scenario.start, False, 'PROFILE')
+    # the entry is the one from before the reset
+    run.op(-1, release + 1200 - scenario.start, False, 'CAL_INDEX')
+    run.op(-1, release + 1600 - scenario.start, True, 'CAL_INDEX', 700)
+    run.op(-1, release + 2000 - scenario.start, True, 'CAL_COMMAND', 2)
+    for k, word in enumerate(CalibrationTable.to_words(kept)):
+        run.op(-1, release + 2400 + 400 * k - scenario.start, False, f'CAL_WORD{k}', expect=word)
     run.read(3, 9000, 'OPEN_OBJECTS')
     run.read(3, 9400, 'COLOR_LATE')
     run.read(4, 9000, 'PROFILE')
+    # the read has its answer in the core when the reset comes, and still ends with it
+    reset_at, length = frames[6]['reset']
+    run.write(6, -3000, 'PEAK_THRESHOLD', 0x77)
+    run.op(6, reset_at - 60 - frames[6]['sop'], False, 'PEAK_THRESHOLD', core_reset_inside=True, expect=0x77)
+    run.op(6, reset_at + length - 30 - frames[6]['sop'], False, 'PEAK_THRESHOLD', after_core_reset=True,
+           expect=0x40)
     return run.build()
 
 
@@ -582,13 +610,18 @@ def write_case(scenario, expected, folder):
             points.append((index * COLUMNS, block))
     records = [beat for record in expected.records for beat in record]
     ops = []
-    for op, (value, mask, error) in zip(scenario.ops, expected.ops):
+    for op, (value, mask, error, waits) in zip(scenario.ops, expected.ops):
         flags = (int(op.write) | error << 2 | int(op.after_core_reset) << 4 | int(op.after_apb_reset) << 5
-                 | int(bool(op.apb_reset)) << 6 | int(op.check) << 7)
+                 | int(bool(op.apb_reset)) << 6 | int(op.check) << 7 | int(waits is not None) << 8
+                 | (waits or 0) << 9 | int(op.core_reset_inside) << 12 | int(op.chained) << 13)
         into, low = op.apb_reset or (0, 0)
+        reset_cycle = 0
+        if op.core_reset_inside:
+            reset_cycle = next(f['reset'][0] for f in expected.frames if f['reset'] and f['reset'][0] > op.start)
         expect = op.expect if op.mask or op.expect else value
         ops += [op.start, flags | (op.address & 0xFFF) << 16 | (op.data & 0xFFFFFFFF) << 32,
-                (expect & 0xFFFFFFFF) | mask << 32, op.deadline | op.not_before << 32, into | low << 16]
+                (expect & 0xFFFFFFFF) | mask << 32, op.deadline | op.not_before << 32,
+                into | low << 16 | reset_cycle << 32]
         if op.expect and not op.write and op.expect != value:
             raise ValueError(f'{scenario.name}: op at {op.start} expects {op.expect:#x}, model {value:#x}')
     ready = [start | mode << 48 for start, mode in scenario.ready]

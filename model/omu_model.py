@@ -17,6 +17,20 @@ CAL_COMMAND_MAX = 2100 + 300
 CAL_FILL_EXTRA = 2048
 IDLE_WORK_MAX = 6000
 QUIET_MARGIN = 40
+RESET_ACCESS_END = 60      # an access that a core reset ends with an error is over by then
+RESET_INSIDE_LEAD = (40, 120)  # cycles from an access's planned start to the core reset it meets
+
+# APB timing (pclk cycles with apb_pready low after the setup phase). A core access set up right after
+# another one ends waits one cycle more for the core's busy level to cross.
+CORE_ACCESS_WAITS = 3
+CHAINED_ACCESS_WAITS = CORE_ACCESS_WAITS + 1
+PCLK_ACCESS_WAITS = 0
+
+# Column c reads the calibration table in cycle t0 + 11 + c, and a command that waits for the point window
+# gets the table in the cycle after the last read. The core's flip-flops are first reset RESET_EDGE cycles
+# after rst_core_n falls.
+TABLE_RELEASE = 11 + COLUMNS
+RESET_EDGE = 3
 
 # REGISTER MAP
 ADDRESS = {
@@ -458,7 +472,9 @@ class ApbOp:
     address: int
     data: int = 0
     error: int = 0                 # 0 no, 1 yes, 2 either
-    after_core_reset: bool = False
+    after_core_reset: bool = False  # set up at the fourth pclk edge after rst_core_n rises
+    core_reset_inside: bool = False  # rst_core_n falls after the core has answered, before pclk has its answer
+    chained: bool = False          # set up in the pclk cycle right after the access before it ends
     after_apb_reset: bool = False
     apb_reset: tuple = None        # (pclk cycles into the access, pclk cycles low)
     expect: int = 0
@@ -635,6 +651,14 @@ def simulate(scenario):
                 return last
         return cycle
 
+    def table_release(cycle):
+        for info in windows:
+            if info['t0'] + 1 <= cycle <= info['t0'] + POINT_LATENCY + COLUMNS + 4:
+                return info['t0'] + TABLE_RELEASE
+        return None
+
+    window_bound.release = table_release
+
     def command_finish(start, command):
         begin = window_bound(start)
         wait = CAL_COMMAND_MAX if begin != start else REGISTER_ACCESS_MAX
@@ -789,12 +813,18 @@ def simulate(scenario):
             expected.end = max(expected.end, window_end + 1500 + 24 * len(expected.records) - 24 * info['records_before'])
         elif kind == 'op':
             number, op = payload
-            if op.start < busy_until and not op.after_apb_reset:
+            if op.start < busy_until and not op.after_apb_reset and not op.chained:
                 raise ScheduleError(f'op at {op.start} starts before the one before ends (by {busy_until})')
             finish = op.start + REGISTER_ACCESS_MAX
             if op.write and op.address == ADDRESS['CAL_COMMAND'] and op.data in (1, 2, 3):
                 finish = command_finish(op.start, op.data)
+            met = next((info['reset'] for info in frames
+                        if info['reset'] and op.start < info['reset'][0] <= finish), None)
+            if met and not op.after_core_reset:
+                finish = met[0] + RESET_ACCESS_END
             busy_until = max(busy_until, finish)
+            state['met'] = None if op.after_core_reset else met
+            state['before'] = scenario.ops[number - 1] if number else None
             expected.ops[number] = perform(op, config, status, cal_regs, table, labeler, check_quiet,
                                            window_bound, frames, windows, state)
             config = state.pop('config', config)
@@ -806,21 +836,49 @@ def simulate(scenario):
 
 
 def perform(op, config, status, cal_regs, table, labeler, check_quiet, window_bound, frames, windows, state):
+    """Returns the expected (value, mask, error, wait states or None) of one access."""
     address = op.address & 0xFFC
     reset = state.get('reset')
+    met = state.get('met')
     in_reset = reset is not None and reset[0] + 8 <= op.start < reset[0] + reset[1]
+    known = address in ADDRESS.values()
+    command = op.write and address == ADDRESS['CAL_COMMAND'] and op.data in (1, 2, 3)
+    core = known and address != 0 and not command
+    waits = CORE_ACCESS_WAITS if core and not op.after_apb_reset else None
+    if op.chained:
+        before = state.get('before')
+        if not core or before is None or before.address in (0, ADDRESS['CAL_COMMAND']) or before.error \
+                or before.after_apb_reset or before.apb_reset or op.start - before.start > QUIET_MARGIN:
+            raise ScheduleError(f'op at {op.start} is chained, but not to a core register access just before it')
+        waits = CHAINED_ACCESS_WAITS
     if op.after_core_reset:
-        if op.write:
-            raise ScheduleError('a write right after a core reset has no single outcome')
+        if not in_reset:
+            raise ScheduleError(f'op at {op.start} is to follow a core reset but is not planned inside one')
+        if op.write or not core:
+            raise ScheduleError('the access after a core reset is a read of a core register')
+        in_reset = False
+    elif op.core_reset_inside:
+        if met is None or not RESET_INSIDE_LEAD[0] <= met[0] - op.start <= RESET_INSIDE_LEAD[1]:
+            raise ScheduleError(f'op at {op.start} has no core reset at the planned distance')
+        if op.write or not core:
+            raise ScheduleError('the access that a core reset meets is a read of a core register')
+    elif met is not None:
+        # A command still waiting for the table when the core's flip-flops are first reset is dropped.
+        release = window_bound.release(op.start) if command else None
+        if release is None or met[0] + RESET_EDGE + QUIET_MARGIN > release:
+            raise ScheduleError(f'op at {op.start} meets the core reset at {met[0]} without a single outcome')
+        if op.error != 1:
+            raise ScheduleError(f'op at {op.start}: a dropped calibration command must expect an error')
+        return (0, 0, 1, None)
     if in_reset and address != 0:
         if op.error != 1:
             raise ScheduleError(f'op at {op.start} meets a core reset and must expect an error')
-        return (0, 0, 1)
+        # the pclk side already sees the core in reset and answers at once
+        return (0, 0, 1, PCLK_ACCESS_WAITS if op.start >= reset[0] + RESET_ACCESS_END else None)
     if reset is not None and reset[0] - REGISTER_ACCESS_MAX <= op.start < reset[0] + 8:
         raise ScheduleError(f'op at {op.start} too close to a core reset')
-    known = address in ADDRESS.values()
     if not known:
-        return (0, 0xFFFFFFFF, 1)
+        return (0, 0xFFFFFFFF, 1, PCLK_ACCESS_WAITS)
     if op.write:
         if address in CONFIG:
             for info in frames:
@@ -860,10 +918,10 @@ def perform(op, config, status, cal_regs, table, labeler, check_quiet, window_bo
                 else:
                     entry = CalibrationTable.from_words(*words)
                     table.entries = [entry] * COLUMNS
-        return (0, 0, 0)
+        return (0, 0, 0, PCLK_ACCESS_WAITS if address == 0x000 else waits)
     # reads
     if address == 0x000:
-        return (ID_VALUE, 0xFFFFFFFF, op.error if op.after_core_reset else 0)
+        return (ID_VALUE, 0xFFFFFFFF, 0, PCLK_ACCESS_WAITS)
     if address in CONFIG:
         value = config[CONFIG[address][0]]
     elif address in CAL_MASK:
@@ -892,5 +950,5 @@ def perform(op, config, status, cal_regs, table, labeler, check_quiet, window_bo
         value = len(labeler.allocated)
     else:
         value = 0
-    return (value, 0xFFFFFFFF, op.error if op.after_core_reset else 0)
+    return (value, 0xFFFFFFFF, 0, waits)
 

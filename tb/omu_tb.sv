@@ -69,7 +69,7 @@ module omu_tb;
   );
 
   omu_tb_apb u_apb (
-    .pclk(pclk), .cycle(cycle), .presetn(presetn),
+    .pclk(pclk), .cycle(cycle), .rst_core_n(rst_core_n), .presetn(presetn),
     .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr),
     .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr)
   );

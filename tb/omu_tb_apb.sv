@@ -6,6 +6,7 @@ module omu_tb_apb #(
 ) (
   input  logic        pclk,
   input  logic [63:0] cycle,
+  input  logic        rst_core_n,
   output logic        presetn,
   output logic        apb_psel,
   output logic        apb_penable,
@@ -61,12 +62,33 @@ module omu_tb_apb #(
     apb_pwdata = '0;
   endtask
 
-  // One access from the setup phase on. Returns 0 when the access was cut by an APB reset.
+  // CORE CLOCK AND RESET PIN
+  realtime core_edge = 0;
+  realtime core_period = 0;
+  realtime core_reset_fell = 0;
+
+  always @(cycle) begin
+    core_period = $realtime - core_edge;
+    core_edge = $realtime;
+  end
+
+  always @(negedge rst_core_n) core_reset_fell = $realtime;
+
+  // The stimulus pulls rst_core_n low at the falling clk_core edge of the given cycle.
+  function automatic realtime core_reset_time(longint reset_cycle);
+    return core_edge + real'(reset_cycle - longint'(cycle)) * core_period + core_period / 2.0;
+  endfunction
+
+  // One access from the setup phase on. The wait states are the pclk cycles of the access phase with
+  // apb_pready low. finished is -1 when the access was cut by an APB reset. A chained access has its
+  // setup phase in the pclk cycle right after the one before it ends, which keeps the bus for it.
   task automatic access(input int number, input bit write, input logic [11:0] address, input logic [31:0] data,
-                        input int reset_into, output logic [31:0] read_data, output bit error,
-                        output longint finished);
-    int waited = 0;
-    @(negedge pclk);
+                        input int reset_into, input bit chained, input bit keep_bus,
+                        output logic [31:0] read_data, output bit error, output longint finished,
+                        output int waited, output realtime setup_time);
+    waited = 0;
+    if (!chained) @(negedge pclk);
+    setup_time = $realtime;
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
@@ -81,7 +103,7 @@ module omu_tb_apb #(
         error = apb_pslverr;
         finished = longint'(cycle);
         @(negedge pclk);
-        idle_bus();
+        if (!keep_bus) idle_bus();
         break;
       end
       @(negedge pclk);
@@ -131,23 +153,56 @@ module omu_tb_apb #(
       automatic logic [63:0] w4 = ops[5 * number + 4];
       automatic bit write = w1[0];
       automatic int expect_error = int'(w1[3:2]);
+      automatic bit after_core_reset = w1[4];
       automatic bit after_apb_reset = w1[5];
       automatic bit apb_reset = w1[6];
       automatic bit check = w1[7];
+      automatic bit timed = w1[8];
+      automatic int expect_waits = int'(w1[11:9]);
+      automatic bit core_reset_inside = w1[12];
+      automatic bit chained = w1[13];
+      automatic bit next_chained = number + 1 < op_count && ops[5 * (number + 1) + 1][13];
       automatic logic [11:0] address = w1[27:16];
       automatic logic [31:0] data = w1[63:32];
       logic [31:0] read_data;
       bit error;
       longint finished;
+      int waited;
+      realtime setup_time;
 
-      if (!after_apb_reset)
+      if (!after_apb_reset && !chained)
         while (longint'(cycle) < longint'(w0)) @(negedge pclk);
-      if (longint'(cycle) > longint'(w0) + 400 && !after_apb_reset)
+      if (longint'(cycle) > longint'(w0) + 400 && !after_apb_reset && !chained)
         fail($sformatf("access %0d to %03h starts at cycle %0d, planned for %0d: the one before took too long",
                        number, address, cycle, w0));
 
-      access(number, write, address, data, apb_reset ? int'(w4[15:0]) : 0, read_data, error, finished);
+      // set up at the fourth pclk edge after rst_core_n rises
+      if (after_core_reset) begin
+        if (rst_core_n !== 1'b0)
+          fail($sformatf("access %0d to %03h is planned in a core reset, but rst_core_n is high", number, address));
+        else
+          @(posedge rst_core_n);
+        repeat (3) @(posedge pclk);
+      end
+
+      // Start so that rst_core_n falls 17 to 27 ns after the setup phase is driven. The core has then
+      // raised its acknowledge, and the reset takes it away before pclk takes the read data.
+      if (core_reset_inside) begin
+        automatic realtime fall = core_reset_time(longint'(w4[63:32]));
+        if (fall - $realtime < 30.0)
+          fail($sformatf("access %0d to %03h starts too late for the core reset at cycle %0d", number, address,
+                         w4[63:32]));
+        while (fall - ($realtime + 10.0) >= 27.0) @(negedge pclk);
+      end
+
+      access(number, write, address, data, apb_reset ? int'(w4[15:0]) : 0, chained, next_chained, read_data, error,
+             finished, waited, setup_time);
       performed++;
+
+      if (core_reset_inside && finished >= 0 && !(core_reset_fell >= setup_time + 17.0
+                                                   && core_reset_fell < setup_time + 27.0))
+        fail($sformatf("access %0d to %03h: rst_core_n fell %0.1f ns after the setup phase, planned 17 to 27",
+                       number, address, core_reset_fell - setup_time));
 
       if (apb_reset) begin
         if (finished >= 0)
@@ -164,6 +219,9 @@ module omu_tb_apb #(
       end
       if (finished < 0 || !check) continue;
 
+      if (timed && waited != expect_waits)
+        fail($sformatf("access %0d %s %03h: apb_pready after %0d wait states, %0d expected", number,
+                       write ? "write" : "read", address, waited, expect_waits));
       if (expect_error == 0 && error)
         fail($sformatf("access %0d %s %03h: unexpected apb_pslverr", number, write ? "write" : "read", address));
       if (expect_error == 1 && !error)
