@@ -80,6 +80,25 @@ model = ["tb/macros/fakeram7_256x256.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# EXTRA BENCH
+# These checks bind to the clock-gate cells and the merge queue macro. The design's own bench may not
+# reach inside the design, so they run as a bench of their own, which a release does not count.
+[[extra_bench]]
+top = "omu_tb"
+files = [
+  "tb/omu_tb.sv",
+  "tb/omu_tb_apb.sv",
+  "tb/omu_tb_points.sv",
+  "tb/omu_tb_records.sv",
+  "tb/omu_tb_stimulus.sv",
+  "tb/omu_tb_checks.sv",
+  "tb/macros/fakeram7_2048x39.sv",
+  "tb/macros/fakeram7_256x256.sv",
+  "tb/macros/fakeram_256x64.sv",
+  "tb/macros/fakeregfile_64x64.sv",
+]
+plusargs = ["+test=merges"]
+
 # BUMPS (written by flow/bumps.py from the power grid; do not edit by hand)
 [power.sources]
 VDD = [
