@@ -384,6 +384,7 @@ is 292.63 x 244.08 um (71,425 um2), and utilization at the floorplan is 53.1%.
 
 Inputs are on the west edge, outputs and ``rec_ready`` on the east edge, and APB, ``pclk``,
 ``presetn`` and scan on the south edge. Macros keep R0, MY, MX or R180 so that their M4 pins stay on a
-vertical edge and face a logic channel. Signals use M1 to M7; the grid has M1 and M2 rails, M5 and M6
-straps, and M7 to M9 straps with M8 and M9 as the top grid, fed from bumps at a 50 um pitch on each
-rail.
+vertical edge and face a logic channel. Signal wires use M2 to M7, and M1 only reaches the cells' pins,
+because the library's abstract does not show the contacts under those pins. The grid has M1 and M2 rails,
+M5 and M6 straps, and M7 to M9 straps with M8 and M9 as the top grid, fed from bumps at a 50 um pitch on
+each rail.

@@ -239,7 +239,7 @@ def check(floorplan, placed, settings, sizes, outputs, checker):
 
     # LAYERS
     low, high = settings["signal_layers"].split("-")
-    checker.expect((low, high) == ("M1", "M7"), f"signal layers are {settings['signal_layers']}, not M1-M7")
+    checker.expect((low, high) == ("M2", "M7"), f"signal layers are {settings['signal_layers']}, not M2-M7")
     levels = [int(layer[1:]) for layer, _, _ in placed["pins"].values() if layer]
     checker.expect(all(1 <= level <= 7 for level in levels), "a pin lies outside M1 to M7")
 
