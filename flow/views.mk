@@ -1,20 +1,75 @@
 # HAND-OFF VIEWS
-# The block's abstract, timing views at the three corners (one session each), constraints, netlist, parasitics,
-# layout and GDS, collected in one folder for chip integration.
+# The base and the ECO round each get a folder of views. The views are taken from the databases as they stand and
+# never rebuild them, so build the base (make finish) and the ECO (make eco) first.
 VIEWS ?= $(LATE)/views
 VIEW_CORNERS = SS TT FF
+VIEW_THREADS ?= 4
+VIEW_PORT ?= rec_valid
 
-.PHONY: views
+# eco/eco.mk is read after this file, so its folder is set here as well. The name of its last round is only
+# known once that file is read, so the ECO database is named in recipes alone.
+ECO ?= build/eco
+ECO_VIEWS ?= $(ECO)/views
 
-$(VIEWS)/omu_%.lib: $(LATE)/final.def flow/views.tcl constraints/func.sdc
-	@mkdir -p $(VIEWS)
-	OMU_BUILD=$(LATE) OMU_VIEWS=$(VIEWS) OMU_CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
-		|| (tail -n 30 $(VIEWS)/views_$*.log; exit 1)
-	$(PYTHON) flow/check_log.py $(VIEWS)/views_$*.log
+.PHONY: views views-base views-eco views-check-bad
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/omu_$(corner).lib)
-	cp $(LATE)/final.v $(VIEWS)/omu.v
-	cp $(LATE)/final.spef $(VIEWS)/omu.spef
-	cp $(LATE)/final.def $(VIEWS)/omu.def
-	cp $(LATE)/final.gds $(VIEWS)/omu.gds
+# Arguments: views folder, database, name of files and libraries, corner, constraints, view, log.
+define view_session
+	@mkdir -p $(1)/work
+	OMU_DATABASE=$(2) OMU_VIEWS=$(1) OMU_NAME=$(3) OMU_CORNER=$(4) OMU_SDC=$(5) OMU_VIEW=$(6) \
+		$(LAYOUT) flow/views.tcl > $(1)/work/$(7).log 2>&1 || (tail -n 30 $(1)/work/$(7).log; exit 1)
+	$(PYTHON) flow/check_log.py $(1)/work/$(7).log
+endef
+
+# Arguments: views folder, database without extension, name of files and libraries, functional constraints.
+# The key holds the content of every file of the database, so that each view follows the database it came
+# from, and sources.sha256 beside it lists them. Each Liberty view is a make job of its own. The LEF and the
+# SDC of each mode are written at SS, whose libraries the driving cells of the constraints name.
+define database_views
+$(1)/%: private THREADS = $(VIEW_THREADS)
+
+$(1)/work/views.key: $(4) constraints/shift.sdc flow/views.tcl FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(foreach kind,odb spef v def gds,$(2).$(kind)) $$(filter-out FORCE,$$^) > $$(@D)/sources.sha256
+	@sha256sum < $$(@D)/sources.sha256 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(@F) of $(3) changed"; fi
+
+$(1)/$(3)_%.lib: $(1)/work/views.key
+	$$(call view_session,$(1),$(2),$(3),$$*,$(4),model,$(3)_$$*)
+
+$(1)/$(3).lef $(1)/$(3)_func.sdc &: $(1)/work/views.key
+	$$(call view_session,$(1),$(2),$(3),SS,$(4),func,$(3)_func)
+
+$(1)/$(3)_shift.sdc: $(1)/work/views.key
+	$$(call view_session,$(1),$(2),$(3),SS,constraints/shift.sdc,shift,$(3)_shift)
+
+$(1)/$(3).%: $(1)/work/views.key
+	cp $(2).$$* $$@
+
+$(3)_libraries = $(foreach corner,$(VIEW_CORNERS),$(1)/$(3)_$(corner).lib)
+$(3)_views = $$($(3)_libraries) $(1)/$(3).lef $(1)/$(3)_func.sdc $(1)/$(3)_shift.sdc \
+	$(foreach kind,v spef def gds,$(1)/$(3).$(kind))
+endef
+
+$(eval $(call database_views,$(VIEWS),$(LATE)/final,omu,constraints/func.sdc))
+$(eval $(call database_views,$(ECO_VIEWS),$$(ECO_FINAL),omu_eco,$(ECO)/func.sdc))
+
+# The Liberty views of one database are checked together, slowest corner first, so that the clock-to-output can
+# be compared between corners.
+views-base: $(omu_views)
+	$(PYTHON) flow/check_views.py --name omu --port $(VIEW_PORT) $(omu_libraries)
 	ls -l $(VIEWS)
+
+views-eco: $(omu_eco_views)
+	$(PYTHON) flow/check_views.py --name omu_eco --port $(VIEW_PORT) $(omu_eco_libraries)
+	ls -l $(ECO_VIEWS)
+
+views: views-base views-eco
+
+# Must fail: the base's check with the slow view given again in place of the fast one, as a fast view that took
+# the slow corner's clock-to-output would look.
+views-check-bad: $(omu_libraries)
+	! $(PYTHON) flow/check_views.py --name omu $(VIEWS)/omu_SS.lib $(VIEWS)/omu_TT.lib $(VIEWS)/omu_SS.lib \
+		> $(VIEWS)/work/check_bad.log 2>&1
+	cat $(VIEWS)/work/check_bad.log
+	grep -q '^VIEWS FAIL .*clock-to-output' $(VIEWS)/work/check_bad.log
