@@ -19,3 +19,4 @@ final_signoff,sign-off,48.54,0,9.66,0,1,38874,75279fa,make finish BUILD=build/la
 eco_800,round 1 on the final base (sign-off slack),26.67,0,9.66,0,0,38874,75279fa,make eco eco-eq eco-count eco-try
 drc_v0_m1,sign-off,55.08,0,3.10,0,0,38830,bbe25ef,make finish; signoff run signoff/omu.toml --record
 base_signoff,sign-off,55.26,0,8.80,0,0,38841,9a3919c,make signoff SIGNOFF_FLAGS=--record
+eco_800,sign-off on the rebuilt base,9.49,0,8.80,0,0,38841,9a3919c,make signoff SIGNOFF_FLAGS=--record

@@ -15,3 +15,19 @@ omu,setup_slack_ns,0.055264
 omu,synth_cells,63190
 omu,timed_endpoints,64036
 omu,wire_length_um,581684
+omu_eco,bench_point_latency,22
+omu_eco,bench_profile_cycles,16384
+omu_eco,cell_area_um2,11732.2
+omu_eco,core_area_um2,69124.2
+omu_eco,die_area_um2,71424.2
+omu_eco,excepted_endpoints,304
+omu_eco,exceptions,18
+omu_eco,hold_slack_ns,0.008801
+omu_eco,max_delays_ns,11.25
+omu_eco,period_ns,1.25
+omu_eco,point_latency_spread,0
+omu_eco,power_mw,110.608
+omu_eco,setup_slack_ns,0.009492
+omu_eco,synth_cells,63190
+omu_eco,timed_endpoints,64036
+omu_eco,wire_length_um,581684
