@@ -3,6 +3,8 @@ Integration notes
 
 The OMU is one hard block, instantiated four times in the vision SoC, one per laser camera. Each copy is
 placed with its west edge towards the sensor receiver and its east edge towards the ejector scheduler.
+Two layouts of the block exist. The base is closed at 1.2987 ns, and the ECO round swaps thresholds on the
+routed base to reach 1.25 ns without moving a cell or a wire. Both are handed over as the same set of views.
 
 Clocks
 ------
@@ -16,17 +18,28 @@ Clocks
    pclk       south        10 ns                                     APB; asynchronous to clk_core
    ========== ============ ========================================= ==========================================
 
+Both clocks are expected with a 50% duty cycle, and every port is launched or captured on the rising edge.
+The block's tree starts at each clock pin, and its insertion delay at each corner is given in the Liberty
+views as the clock pin's clock tree path. The SoC balances its own tree to the block pin against that
+delay. The block's constraints hold 38 ps of setup and 8 ps of hold uncertainty on each clock, and any
+jitter or skew at the pin beyond that must be covered by the SoC's own margins. The views also carry the
+minimum pulse width at each clock pin.
+
 In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The two clocks are never timed against each
-other; every crossing goes through a two-flop synchronizer or is held stable by a handshake, and carries a
+other. Every crossing goes through a two-flop synchronizer or is held stable by a handshake, and carries a
 bounded delay in the constraints.
 
 Resets
 ------
 
-``rst_core_n`` and ``presetn`` are active low and may be asserted asynchronously. Each must be held for at
-least three cycles of its own clock with the clock running. The block synchronizes both edges, so its
-logic enters and leaves reset two clock edges after the pin. A reset of one domain alone is allowed at any
-time; the specification ("Resets") gives what each does.
+``rst_core_n`` and ``presetn`` are active low and may be asserted and released asynchronously. Each must be
+held for at least three cycles of its own clock with the clock running. The block synchronizes both edges,
+so its logic enters and leaves reset two clock edges after the pin. A reset of one domain alone is allowed
+at any time, and the specification ("Resets") gives what each does.
+
+Inside the block each reset reaches only its two-flop synchronizer. The constraints bound that path to one
+period of the reset's own clock and check no hold on it, so the Liberty views carry a setup arc at each
+reset pin and no hold arc. The SoC may drive the resets from any domain.
 
 Port budgets
 ------------
@@ -45,14 +58,21 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's registers, so the SoC's clock tree must deliver
 ``clk_core`` to the block pin with the insertion delay reported in the block's timing views. Every input is
-assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output to carry 10 fF.
+assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output to carry 10 fF. The Liberty views are
+characterized without that driving cell, so the SoC's own drivers count in full at the top.
 
 Power
 -----
 
-The SoC feeds the block's M9 straps from bumps assumed at a 50 um pitch on each rail, each modelled by its
-footprint on the straps. The static drop within the block must stay within 3% of the supply per rail. The
-macros' power is not in their views, so the analysis adds the specification's estimates:
+The block runs from one supply of 0.7 V. The SoC feeds the block's M9 straps from bumps assumed at a
+50 um pitch on each rail, each modelled by its footprint on the straps. The static drop within the block
+must stay within 3% of the supply per rail, and this 3% is the block's share of the chip's drop budget.
+In the base's whole sign-off (run record "Whole sign-off of the base, rebuilt from the checkout") the block
+took 1.64% (11.4 mV) on its worst rail, and 1.68% (11.8 mV) in the ECO's (run record "Timing ECO to
+1.25 ns"). Both are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
+block's, so the SoC must keep its share within what remains of the chip's budget after the block's 3%.
+
+The macros' power is not in their views, so the analysis adds the specification's estimates:
 
 .. table::
 
@@ -65,13 +85,95 @@ macros' power is not in their views, so the analysis adds the specification's es
    fakeregfile_64x64  1     1.0 mW     1.0 mW
    ================== ===== ========== ===========
 
-These 47 mW are estimates, and so is every power and drop figure that rests on them. The drop in the SoC's
-own grid adds to the block's, so the SoC must keep its share within the remainder of its own budget.
+These 47 mW are estimates, and so is every power and drop figure that rests on them. The drops above and
+the block's 108.4 mW (base) and 110.6 mW (ECO) at TT in the same runs are therefore estimates.
 
 Test
 ----
 
-Scan chains 0 to 6 are in the ``clk_core`` domain and chain 7 in the ``pclk`` domain; each starts at
+Scan chains 0 to 6 are in the ``clk_core`` domain and chain 7 in the ``pclk`` domain. Each starts at
 ``scan_in[i]`` and ends at ``scan_out[i]``. ASAP7's scan flip-flop has only an inverted output, so a chain
-inverts at every other stage; the scan shift script of the project accounts for it. Clock gates pass the
-clock while ``scan_en`` is 1.
+inverts at every other stage, and the scan shift script of the project accounts for it. Clock gates pass
+the clock while ``scan_en`` is 1.
+
+Views
+-----
+
+``make views`` writes the views of both layouts, the base's into ``build/late/views`` and the ECO's into
+``build/eco/views`` (``LATE`` and ``ECO`` on the command line move them). ``make views-base`` and
+``make views-eco`` build one set alone. The views are taken from the routed databases as they stand and
+never rebuild them. A set is written again when the content of its database, its constraints or the view
+script changes. Each Liberty view is written in a session of its own, one make job per corner, because a
+session with several corners loaded gives the fast view the slow corner's clock-to-output and so hides hold
+misses at the top. The SDC of each mode and the LEF come from sessions of their own at SS.
+
+The ECO's files carry the name ``omu_eco`` in place of ``omu`` (``omu_eco_SS.lib`` with the library
+``omu_eco_SS``, and so on), so that both sets can be read side by side. The cell is ``omu`` in both.
+
+.. table:: Views of one layout (base names)
+
+   ================== ===================== ================ ============================= ==========================
+   file               built from            corner           use                           not for
+   ================== ===================== ================ ============================= ==========================
+   ``omu_SS.lib``     routed database and   SS, 0.63 V,      setup and hold of the ports   shift mode, power
+                      its SPEF, functional  100 C            at the top in functional
+                      constraints without                    mode
+                      the driving cells
+   ``omu_TT.lib``     as above              TT, 0.70 V,      as above                      as above
+                                            25 C
+   ``omu_FF.lib``     as above              FF, 0.77 V,      as above, and hold at the     as above
+                                            0 C              fast corner
+   ``omu.lef``        routed database       none             placing the block and         timing, DRC or LVS
+                                                             routing to it
+   ``omu.v``          routed netlist        none             gate simulation, equivalence, LVS (no physical cells
+                                                             flat timing with the SPEF     or supply pins)
+   ``omu.spef``       extraction of the     one set of       flat timing of the block at   corner-true wire delays
+                      finish stage or the   rules, used at   the top (``read_spef -path``)
+                      ECO round             every corner
+   ``omu_func.sdc``   functional            SS libraries     timing the block alone, and   top-level constraints as
+                      constraints, as read                   the block's exceptions in     they stand
+                      on the routed                          flat timing
+                      database
+   ``omu_shift.sdc``  shift constraints,    SS libraries     as above, in shift mode       as above
+                      as above
+   ``omu.def``        routed database       none             flat physical checks and      a stand-in for the GDS
+                                                             pictures
+   ``omu.gds``        GDS of the finish     none             the chip's GDS merge and      mask data of the memories
+                      stage or the ECO                       DRC
+                      round
+   ================== ===================== ================ ============================= ==========================
+
+The base's views come from the finish stage, and the ECO's from the last ECO round. For the ECO the
+functional constraints are the ones with the 1.25 ns period, and the shift constraints are the base's.
+
+Each layout has one SPEF. The finish stage (and the ECO round after it) extracts once with the
+platform's only set of extraction rules, which has a single corner, and that SPEF is read into every
+Liberty view. The SS and FF views therefore change the cells' corner but keep the same wires. Note that
+the sign-off extracts on its own, and on the worst setup path of the base it read 7 to 10 ps better than
+this extraction (run record "Timing ECO to 1.25 ns").
+
+The Liberty views hold one cell with both clock pins, a setup and a hold arc at every timed input, and a
+clock-to-output arc at every output. Three inputs have no arc: ``scan_en``, which functional mode holds
+at 0, and ``apb_paddr[1:0]``, which drive nothing. The arcs include the block's own derates (5% on cells
+and wires, 10% on the memories), so the top must not derate them again. The timing model leaves out
+exceptions written with ``-to`` or ``-through``, which are the bounds between the two clocks, so a port
+path that crosses between them is timed tighter in the views than in the block's constraints. No port's
+path starts or ends at a memory, so the port arcs do not rest on the memories' typical-only views. The
+minimum period of each clock pin covers every internal path, the memories' too, so it is an estimate.
+
+The SDC files are written by the timer from the block's constraints, with every value worked out. Each
+port budget is referenced to the clock pin of one register inside the block, the one nearest the mean
+arrival, so a top that reads the file must add the instance's path to those pin names. The files keep the
+driving cells and loads of the block's own runs.
+
+After each set is written, the make target checks its three Liberty views (one cell ``omu``, both clock
+pins with their clock tree delay, the arcs above, and at every output a clock-to-output that falls from
+SS to TT to FF) and prints the clock-to-output of ``rec_valid`` at 10 fF at each corner: 559.0, 398.7 and
+307.1 ps at SS, TT and FF in both sets, since the ECO did not touch that path.
+``make views-check-bad`` runs the same check with the SS view given in place of the FF one, and passes
+only when the check fails. The ``work`` folder beside the views holds the session logs, the constraints
+without driving cells that the Liberty views were made from, and ``sources.sha256``, the hashes of the
+files each set was made from.
+
+Both layouts have SIGNOFF PASS (run records "Whole sign-off of the base, rebuilt from the checkout" and
+"Timing ECO to 1.25 ns"), and their views were built from those databases at the same commit.

@@ -77,7 +77,8 @@ Not done or not checked here:
 - The whole sign-off of the ECO (``make eco-signoff``) was not run, only slack, electrical, clocks and frozen,
   and on the first base also sdc.
 - A hold miss stops the round, because it makes no room for delay cells in the filled rows.
-- The bump list of the ECO's configuration is a copy of the base's and must follow it when the grid changes.
+- The bump list of the ECO's configuration was a copy of an older grid's. It is now written by the same script
+  and run as the base's (see below).
 
 Final base
 ----------
@@ -87,4 +88,57 @@ After the scan enable slew repair moved into the base's route stage, the round r
 resized 65 instances (0.08% of 80,089; SLVT 2.51% to 2.57%), our extraction read +20.35 ps setup and +9.80 ps
 hold at 1.25 ns, equivalence passed, and the sign-off's frozen, electrical, slack and clocks checks passed (setup +26.7 ps at SS,
 +227.3 ps at TT, +308.5 ps at FF; hold +9.7 ps at FF; 65 cells resized, none added or moved, no net rerouted).
-The whole ECO sign-off has not run.
+The whole ECO sign-off did not run on that base, which was replaced by the one below.
+
+Base rebuilt from the checkout
+------------------------------
+
+The base changed twice after that round: signal wires now start at M2 (run record "The contact under an M1
+wire (DRC rule V0.M1.AUX.3)"), and the RTL's read-data fix brought a new synthesis (run record "Whole
+sign-off of the base, rebuilt from the checkout"). The round ran again from scratch on the new base, with
+no swap carried over, as the last part of plain ``make signoff SIGNOFF_FLAGS=--record`` at commit 9a3919c
+(``make eco``, ``eco-eq``, ``eco-count``, then the whole sign-off of ``signoff/omu_eco.toml``). Before the
+ECO's sign-off, ``make bumps`` wrote the supply sources of both configurations from the new base's grid.
+
+The base read +0.43 ps at 1.25 ns by our extraction, with 76 endpoints under the round's 20 ps aim. Threshold
+swaps alone took them to +2.52 ps in three passes and then stopped on one path, from
+``u_feature.stage7_base[166]`` to ``u_feature.write_entry[318]``, whose cells no further swap made faster.
+The next endpoint stood at +14.9 ps. The slew pass found nothing, and hold stayed at +10.27 ps by our
+extraction.
+
+.. code-block:: text
+
+   COUNT resized       59   0.07%
+   COUNT SLVT share 2.56% in the base, 2.61% after the ECO (79771 standard cells)
+   COUNT PASS 59 changed instances are 0.07% of the base, limit 3%
+   Verdict: EQUIVALENT (exit 0)
+   PASS  frozen       5 of 5 items passed, 892 s
+   PASS  slack        36 of 36 items passed, 871 s
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS omu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. table:: The rebuilt base and its ECO, sign-off figures
+
+   ================================ ==================== ====================
+   figure                           base at 1.2987 ns    ECO at 1.25 ns
+   ================================ ==================== ====================
+   setup WNS func SS                +55.3 ps             +9.5 ps
+   setup WNS func TT / FF           +247.3 / +330.0 ps   +223.0 / +305.7 ps
+   hold WNS func FF / TT / SS       +8.8 / +18.9 /       +8.8 / +18.9 /
+                                    +30.2 ps             +30.2 ps
+   setup WNS shift SS               +5.15 ns             +5.15 ns
+   static drop VDD                  1.64% (11.4 mV)      1.68% (11.8 mV)
+   power at TT                      108.4 mW             110.6 mW
+   instances changed                                     59 resized (0.07%)
+   SLVT share                       2.56%                2.61%
+   frozen: ports, pins, outline,                         0 changes each
+   logic, clock tree
+   ================================ ==================== ====================
+
+The ECO's worst setup path is the one that stopped the round, and it passes with +9.5 ps at the sign-off,
+which reads about 7 ps better than our extraction. Power at TT rises by 2.2 mW because the workload runs at
+the shorter period. Every figure through a memory rests on its typical-only view and the specification's
+power estimate.
+
+Not done here: a second round. The margin of +9.5 ps at SS would need buffering or sizing on the
+``write_entry`` path to grow, which threshold swaps cannot give.
