@@ -4,9 +4,12 @@ Whole sign-off of the base, rebuilt from the checkout
 This is the base that is handed off. Two changes came after the layout of the run record "The contact under
 an M1 wire (DRC rule V0.M1.AUX.3)": the fix of the core's APB read data at a core reset (the ``reset_core``
 run's in-flight read returned 0 on the frozen RTL), and the floorplan check's layer rule. The RTL change
-started everything from synthesis, so we ran plain ``make signoff SIGNOFF_FLAGS=--record`` at commit 9a3919c
-on an empty ``build/flow`` and ``build/late``. It ran synthesis, the layout to GDS, the project's own checks
-and the whole sign-off of the base, and then went on to the ECO (run record "Timing ECO to 1.25 ns").
+started everything from synthesis. ``make detail`` first built synthesis and placement in an empty
+``build/flow``, and plain ``make signoff SIGNOFF_FLAGS=--record`` then ran on an empty ``build/late``: the
+clock tree, routing and GDS, the project's own checks and the whole sign-off of the base, and then the ECO
+(run record "Timing ECO to 1.25 ns"). Its first attempt stopped at the floorplan check, which still
+expected signal wires on M1; with that fixed (commit 9a3919c) the same command went on from the checks,
+since no stage's inputs had changed.
 
 .. code-block:: text
 
