@@ -20,3 +20,5 @@ eco_800,round 1 on the final base (sign-off slack),26.67,0,9.66,0,0,38874,75279f
 drc_v0_m1,sign-off,55.08,0,3.10,0,0,38830,bbe25ef,make finish; signoff run signoff/omu.toml --record
 base_signoff,sign-off,55.26,0,8.80,0,0,38841,9a3919c,make signoff SIGNOFF_FLAGS=--record
 eco_800,sign-off on the rebuilt base,9.49,0,8.80,0,0,38841,9a3919c,make signoff SIGNOFF_FLAGS=--record
+release,release run of the base,55.26,0,8.80,0,0,38841,0c570b7,signoff run signoff/omu.toml --release
+release,release run of the ECO,9.49,0,8.80,0,0,38841,9a38cf6,signoff run signoff/omu_eco.toml --release

@@ -1,0 +1,40 @@
+Release runs of the base and the ECO
+====================================
+
+Both configurations ran with ``--release`` after their whole sign-offs had passed and the pending list was
+empty (base at commit 0c570b7, ECO at commit 9a38cf6), each with its own output folder. A release
+counts the design's own bench alone, leaves nothing open, and compares the figures with
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   signoff run signoff/omu.toml --release --out build/signoff/omu_release
+   PASS  mutants      2 of 2 items passed, 1853 s
+         note: survivor 14 (all): rtl/omu_clock_gate.sv:9: u_apb.core.registers.bank_gate.scan_en stuck at 1
+         note: survivor 16 (all): rtl/omu_rf_64x64.sv:14: u_label.merge_queue.write_mask[16] stuck at 0
+         note: survivor 107 (control): rtl/omu_peak_lane.sv:167: u_core_reset_sync.stage2 stuck at 1
+   PASS  drc          3 of 3 items passed, 1921 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS omu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   signoff run signoff/omu_eco.toml --release --out build/signoff/omu_eco_release
+   PASS  frozen       5 of 5 items passed, 617 s
+   PASS  mutants      2 of 2 items passed, 554 s
+         note: survivor 6 (all): rtl/omu_apb_core.sv:128: u_apb.core.busy inverted in 'if (!request_seen) begin'
+         note: survivor 14 (all): rtl/omu_clock_gate.sv:9: u_apb.core.registers.bank_gate.scan_en stuck at 1
+         note: survivor 16 (all): rtl/omu_rf_64x64.sv:14: u_label.merge_queue.write_mask[16] stuck at 0
+         note: survivor 107 (control): rtl/omu_peak_lane.sv:167: u_core_reset_sync.stage2 stuck at 1
+   PASS  drc          3 of 3 items passed, 1982 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS omu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Under the base's configuration the design's own bench catches 28 of the 30 mutants drawn over all modules.
+The two that it misses, the clock gate's test enable and the merge queue's mask bit, are caught by the extra
+bench, which a release does not count. Under the ECO's configuration, whose bench runs clk_core at 1.25 ns,
+the mutant of the core's busy level (survivor 6) survives as well, so that draw stands at 27 of 30 (90%,
+the bar is 85%). At 1.2987 ns the back-to-back reads of the ``apb`` run catch it by their extra wait
+state; why they do not at 1.25 ns was not found in these runs. The deck ran on 150 of the die's 750 windows
+in each run.
