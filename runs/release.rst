@@ -37,4 +37,10 @@ bench, which a release does not count. Under the ECO's configuration, whose benc
 the mutant of the core's busy level (survivor 6) survives as well, so that draw stands at 27 of 30 (90%,
 the bar is 85%). At 1.2987 ns the back-to-back reads of the ``apb`` run catch it by their extra wait
 state; why they do not at 1.25 ns was not found in these runs. The deck ran on 150 of the die's 750 windows
-in each run.
+in each run. A drc run of its own on the base with another draw of windows
+(``signoff run signoff/omu.toml --only drc --seed 2``) passed as well:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1154 s
+         note: the deck ran on 150 of the die's 750 windows; --seed draws others
