@@ -277,7 +277,8 @@ def run_apb():
             calibrated_line(columns, 40, 160, rows)
             calibrated_line(columns, 1200, 1230, rows)
             calibrated_line(columns, 1900, 2047, rows)
-        run.profile(columns)
+        # one idle cycle puts profile 4's table release an odd number of cycles after profile 0's
+        run.profile(columns, gap=1 if p == 4 else None)
     # written during profile 0's rows: used by profile 0
     end = run.cal_entry(0, 600, 50, a0=-500, a1=2048)
     end = run.cal_entry(0, end + 400, 51, a0=30000, a1=2048 * 15, a2=5000, a3=-3000, offset_colour=-60)
@@ -297,6 +298,10 @@ def run_apb():
     run.write(0, 14200, 'CAL_WORD1', 0)
     run.write(0, 14600, 'CAL_WORD2', 0xFF0)
     run.write(1, 400, 'CAL_COMMAND', 1, not_before=window0_end)
+    # A command that waits for a point window ends on the clk_core edge that releases the table, at no
+    # fixed distance from a pclk edge, so a read set up right after it samples the core's busy level at
+    # another phase than a read after a register access does. Profile 4's window gives the other parity.
+    run.read(1, 401, 'CAL_INDEX', chained=True, expect=1501)
     # 0x3FF0 has spare bits set, so the readback shows they are kept
     run.write(1, 5000, 'CAL_INDEX', 1210)
     run.write(1, 5400, 'CAL_WORD2', 0x3FF0)
@@ -319,6 +324,11 @@ def run_apb():
     chain = ['BELT_THRESHOLD', 'PEAK_THRESHOLD', 'PEAK_SUM_MAX', 'CTRL', 'PEAK_SUM_MIN', 'CAL_INDEX']
     for k, name in enumerate(chain):
         run.read(3, 10200 + k, name, chained=k > 0)
+    # back to back after a command that waits for profile 4's window
+    window4_end = frames[4]['t0'] + POINT_LATENCY + COLUMNS
+    run.write(4, 15000, 'CAL_INDEX', 1500)
+    run.write(4, 16100, 'CAL_COMMAND', 2, not_before=window4_end)
+    run.read(4, 16101, 'CAL_WORD0', chained=True, expect=(4096 << 16) | 0x0100)
     return run.build()
 
 

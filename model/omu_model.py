@@ -21,7 +21,7 @@ RESET_ACCESS_END = 60      # an access that a core reset ends with an error is o
 RESET_INSIDE_LEAD = (40, 120)  # cycles from an access's planned start to the core reset it meets
 
 # APB timing (pclk cycles with apb_pready low after the setup phase). A core access set up right after
-# another one ends waits one cycle more for the core's busy level to cross.
+# another one ends waits one cycle more for the core's busy level to cross, also after a calibration command.
 CORE_ACCESS_WAITS = 3
 CHAINED_ACCESS_WAITS = CORE_ACCESS_WAITS + 1
 PCLK_ACCESS_WAITS = 0
@@ -847,9 +847,15 @@ def perform(op, config, status, cal_regs, table, labeler, check_quiet, window_bo
     waits = CORE_ACCESS_WAITS if core and not op.after_apb_reset else None
     if op.chained:
         before = state.get('before')
-        if not core or before is None or before.address in (0, ADDRESS['CAL_COMMAND']) or before.error \
+        if not core or before is None or before.address == 0 or before.error \
                 or before.after_apb_reset or before.apb_reset or op.start - before.start > QUIET_MARGIN:
-            raise ScheduleError(f'op at {op.start} is chained, but not to a core register access just before it')
+            raise ScheduleError(f'op at {op.start} is chained, but not to a core access just before it')
+        # A command ends when the table engine answers, long after the planned start of the access that
+        # follows it, so that access may only read a register that APB writes alone change.
+        if before.write and before.address == ADDRESS['CAL_COMMAND'] \
+                and (op.write or (address not in CONFIG and address not in CAL_MASK)):
+            raise ScheduleError(f'op at {op.start} follows a calibration command and must read a configuration '
+                                'or calibration register')
         waits = CHAINED_ACCESS_WAITS
     if op.after_core_reset:
         if not in_reset:
