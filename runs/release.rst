@@ -44,3 +44,28 @@ in each run. A drc run of its own on the base with another draw of windows
 
    PASS  drc          3 of 3 items passed, 1154 s
          note: the deck ran on 150 of the die's 750 windows; --seed draws others
+
+After the release
+-----------------
+
+The mutant of the core's busy level survived under the ECO's configuration because at 1.25 ns a pclk cycle
+is exactly eight clk_core cycles: a register access's acknowledge always comes four core edges after a
+pclk edge, so the busy level that the mutant flips on every core edge was always read with the same
+parity. The ``apb`` run now also sets up a ``CAL_INDEX`` read right after a calibration write that waits for
+point window 0, and a ``CAL_WORD0`` read right after a read command that waits for the window of profile 4,
+which starts one cycle later than before. Those commands end on the core edge that releases the table,
+which breaks the lock. The interface document's wait states (three, and four back to back) held at every
+phase in a sweep of the APB block alone at both periods, so it is unchanged.
+
+.. code-block:: text
+
+   signoff run signoff/omu_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_mut
+   mutants all 100% (30 of 30), control 95% (19 of 20); by the design's own bench alone 93.3% / 95.0%
+   signoff run signoff/omu.toml --only lock,design,bench,coverage,mutants --out build/signoff/base_mut
+   mutants all 100% (30 of 30), control 95% (19 of 20); by the design's own bench alone 93.3% / 95.0%
+   coverage 97.7% lines, 95.0% branches in both
+
+With the mutant on, the new read failed at 1.25 ns ("access 45 read 040: apb_pready after 3 wait states,
+4 expected") and passed without it. The one survivor left in both draws is the lost reset of lane 1's
+``stage3_head``. The whole sign-offs and the release runs were not repeated after this change, which
+touches only the bench's cases and the model.
