@@ -45,6 +45,9 @@ in each run. A drc run of its own on the base with another draw of windows
    PASS  drc          3 of 3 items passed, 1154 s
          note: the deck ran on 150 of the die's 750 windows; --seed draws others
 
+The same on the ECO with a third draw (``signoff run signoff/omu_eco.toml --only drc --seed 3``) passed too.
+Each layout had two draws, which may overlap, so at most 300 of its 750 windows were checked.
+
 After the release
 -----------------
 
