@@ -5,7 +5,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-.PHONY: all synth floorplan power scan place stitch detail bumps picture eq early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan power scan place spares stitch detail bumps picture eq early check-floorplan check-floorplan-bad \
 	signoff-sources model-check ci versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -45,7 +45,9 @@ $(BUILD)/scan_swap.key: $(BUILD)/power.key $(FLOW_COMMON) flow/scan_swap.tcl FOR
 	$(content_key)
 $(BUILD)/place.key: $(BUILD)/scan_swap.key $(FLOW_COMMON) flow/place.tcl FORCE
 	$(content_key)
-$(BUILD)/scan_stitch.key: $(BUILD)/place.key $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
+$(BUILD)/spares.key: $(BUILD)/place.key $(FLOW_COMMON) flow/spares.tcl FORCE
+	$(content_key)
+$(BUILD)/scan_stitch.key: $(BUILD)/spares.key $(FLOW_COMMON) flow/scan_stitch.tcl FORCE
 	$(content_key)
 $(BUILD)/detail.key: $(BUILD)/scan_stitch.key $(FLOW_COMMON) flow/detail.tcl FORCE
 	$(content_key)
@@ -59,13 +61,15 @@ $(BUILD)/%.def: $(BUILD)/%.key
 $(BUILD)/power.def: $(BUILD)/floorplan.def
 $(BUILD)/scan_swap.def: $(BUILD)/power.def
 $(BUILD)/place.def: $(BUILD)/scan_swap.def
-$(BUILD)/scan_stitch.def: $(BUILD)/place.def
+$(BUILD)/spares.def: $(BUILD)/place.def
+$(BUILD)/scan_stitch.def: $(BUILD)/spares.def
 $(BUILD)/detail.def: $(BUILD)/scan_stitch.def
 
 floorplan: $(BUILD)/floorplan.def
 power: $(BUILD)/power.def
 scan: $(BUILD)/scan_swap.def
 place: $(BUILD)/place.def
+spares: $(BUILD)/spares.def
 stitch: $(BUILD)/scan_stitch.def
 detail: $(BUILD)/detail.def
 
@@ -73,7 +77,7 @@ detail: $(BUILD)/detail.def
 # The sign-off's supply sources follow the M9 straps of the grid. Both configurations take them from the same run of
 # the script, so that the base and the ECO are judged on the same bumps.
 bumps: $(BUILD)/power.def flow/bumps.py
-	$(PYTHON) flow/bumps.py $(BUILD)/power.def signoff/omu.toml signoff/omu_eco.toml
+	$(PYTHON) flow/bumps.py $(BUILD)/power.def signoff/omu.toml signoff/omu_fix.toml signoff/omu_eco.toml
 
 # PICTURE
 # OpenROAD draws the placed design, and doc/omu_placed.png is that picture cut down to 900 pixels and 64 colours.
@@ -100,11 +104,14 @@ eq: $(BUILD)/detail.def
 
 # CHECKS
 check-floorplan: $(BUILD)/detail.def
-	$(PYTHON) flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail.def
+	$(PYTHON) flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail.def \
+		--spares $(BUILD)/spares.txt
 
-# Must fail: the same check on a copy with one memory turned on its side and one pin on the wrong edge.
+# Must fail: the same check on a copy with one memory turned on its side, one pin on the wrong edge, one spare
+# cluster short of a cell and another missing.
 check-floorplan-bad: $(BUILD)/detail.def
-	$(PYTHON) flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail.def --corrupt
+	$(PYTHON) flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail.def \
+		--spares $(BUILD)/spares.txt --corrupt
 
 early: $(BUILD)/detail.def
 	$(SIGNOFF) run signoff/omu.toml --early $(BUILD)/detail.def --out $(BUILD)/signoff-early
@@ -127,7 +134,8 @@ ci:
 		if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
 	if ! $(MAKE) check-floorplan-bad > $(BUILD)/check-floorplan-bad.log 2>&1 && \
-		grep -q "has orientation E" $(BUILD)/check-floorplan-bad.log; then \
+		grep -q "has orientation E" $(BUILD)/check-floorplan-bad.log && \
+		test $$(grep -c "^FAIL cluster .* lacks" $(BUILD)/check-floorplan-bad.log) -eq 2; then \
 		passed=$$((passed + 1)); tail -n 3 $(BUILD)/check-floorplan-bad.log; \
 	else \
 		failed=$$((failed + 1)); missed="$$missed check-floorplan-bad"; \
@@ -146,4 +154,5 @@ FORCE:
 include checks/checks.mk
 include flow/late.mk
 include flow/views.mk
+include eco/fix.mk
 include eco/eco.mk

@@ -93,10 +93,19 @@ def trace(netlist):
     return chains
 
 
+def held_spare(netlist, instance):
+    """A spare flop that no fix has used: its clock pin is still on a tie cell."""
+    if not instance.name.startswith("spare_"):
+        return False
+    net = netlist.canonical(instance.pins.get("CLK", ""))
+    drivers = netlist.drivers.get(net, [])
+    return len(drivers) == 1 and drivers[0][0].cell.startswith("TIELO")
+
+
 def off_chain(netlist, chains):
     on_chain = {flop.name for chain in chains for flop in chain["flops"]}
     return [instance.name for instance in netlist.instances
-            if SCAN_FLOP.match(instance.cell) and instance.name not in on_chain]
+            if SCAN_FLOP.match(instance.cell) and instance.name not in on_chain and not held_spare(netlist, instance)]
 
 
 # BAD INPUT
@@ -177,6 +186,8 @@ def main():
             flops = chain["flops"]
             print(f"SHIFT chain {index}: {len(flops)} flops, {'inverting' if chain['invert'] else 'non-inverting'}, "
                   f"{flops[0].name} to {flops[-1].name}")
+        spares = sum(1 for instance in netlist.instances if SCAN_FLOP.match(instance.cell) and held_spare(netlist, instance))
+        print(f"SHIFT {spares} unused spare scan flops stay off the chains")
         loose = off_chain(netlist, chains)
         if loose:
             raise ChainError(f"{len(loose)} scan flops are on no chain, for example {', '.join(loose[:3])}")

@@ -22,9 +22,9 @@ CLOCK_INPUTS = ("CLK", "A")
 def read_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -141,7 +141,16 @@ class Checker:
 
 
 def corrupt(design):
-    """Turns one memory on its side and moves one west pin to the north edge."""
+    """Turns one memory on its side, moves one west pin to the north edge, takes one cell out of the first spare
+    cluster and removes the last cluster whole."""
+    spares = sorted(name for name in design["components"] if name.startswith("spare_"))
+    if spares:
+        last = spares[-1].rsplit("_", 1)[0]
+        for name in [spares[0]] + [name for name in spares if name.startswith(last + "_")]:
+            del design["components"][name]
+        for net, members in design["nets"].items():
+            design["nets"][net] = [member for member in members if member[0] in design["components"]
+                                   or member[0] == "PIN"]
     for name, (master, status, x, y, orientation) in sorted(design["components"].items()):
         if master in MEMORY_COUNTS:
             design["components"][name] = (master, status, x, y, "E")
@@ -153,7 +162,119 @@ def corrupt(design):
             break
 
 
-def check(floorplan, placed, settings, sizes, outputs, checker):
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE_SPREAD = 15.0  # um from a cluster's planned center that legalization may move one of its cells
+
+
+def read_risks(path):
+    """Cluster count of each risk group in the settings."""
+    text = open(path).read()
+    block = re.search(r"set\s+spare_risks\s*\{(.*?)\n\}", text, re.S)
+    return {name: int(count) for name, count in re.findall(r"^\s*(\w+)\s+(\d+)\s+\{", block.group(1), re.M)} \
+        if block else {}
+
+
+def read_clusters(path):
+    clusters = {}
+    for line in open(path):
+        words = line.split()
+        if words:
+            clusters[words[0]] = (float(words[1]), float(words[2]), " ".join(words[3:]))
+    return clusters
+
+
+def spare_usage(placed, spares, net_of_pin, driver):
+    """Spares that a fix has used: one with an output that drives a load or an input off its cluster's tie cells."""
+    pins_of = defaultdict(list)
+    for (component, pin), net in net_of_pin.items():
+        if component in spares:
+            pins_of[component].append((pin, net))
+    used = set()
+    for name in spares:
+        cluster = name.rsplit("_", 1)[0]
+        if placed["components"][name][0].startswith("TIE"):
+            continue
+        for pin, net in pins_of[name]:
+            source = driver(net)
+            if source is not None and source[0] == name:
+                if any(member[0] != name for member in placed["nets"][net]):
+                    used.add(name)
+            elif source is None or not source[0].startswith(cluster + "_tie"):
+                used.add(name)
+    return used, pins_of
+
+
+def check_spares(placed, settings, clusters, spares, used, pins_of, chained, driver, checker):
+    """Every planned cluster holds the whole mix near its planned center. An unused spare is tied low by its own
+    cluster, its outputs open and off the chains; a used one drives a load, and a used scan flop is on a chain. No
+    logic cell lies farther from a cluster than the plan allows."""
+    words = settings["spare_mix"].split()
+    mix = dict(zip(words[0::2], words[1::2]))
+    flavour = settings["spare_flavour"]
+    dbu = placed["dbu"]
+    members = defaultdict(dict)
+    for name in spares:
+        match = re.fullmatch(r"(spare_c\d+)_(\w+)", name)
+        checker.expect(match is not None, f"spare {name} has no cluster in its name")
+        if match:
+            members[match.group(1)][match.group(2)] = name
+    checker.expect(set(members) <= set(clusters), f"spares of unplanned clusters {sorted(set(members) - set(clusters))}")
+    risks = read_risks(settings["__path__"])
+    for group, count in risks.items():
+        planned = sum(1 for _, _, reason in clusters.values() if reason.split()[0] == group)
+        checker.expect(planned == count, f"risk group {group} has {planned} clusters, the settings ask for {count}")
+    centers = []
+    for cluster in sorted(clusters):
+        planned_x, planned_y, reason = clusters[cluster]
+        cells = members.get(cluster, {})
+        missing = sorted(set(mix) - set(cells))
+        checker.expect(not missing, f"cluster {cluster} ({reason}) lacks {' '.join(missing) or 'nothing'}")
+        positions = []
+        for kind, name in cells.items():
+            master, status, x, y, _ = placed["components"][name]
+            checker.expect(kind in mix and master == f"{mix[kind]}_ASAP7_75t_{flavour}",
+                           f"{name} is {master}, not {mix.get(kind)}")
+            checker.expect(status in ("PLACED", "FIXED"), f"{name} is not placed")
+            offset = ((x / dbu - planned_x) ** 2 + (y / dbu - planned_y) ** 2) ** 0.5
+            checker.expect(offset <= SPARE_SPREAD, f"{name} stands {offset:.1f} um from its cluster's planned center")
+            positions.append((x, y))
+            if master.startswith("TIE"):
+                continue
+            if name in used:
+                outputs = [pin for pin, net in pins_of[name] if (source := driver(net)) is not None and source[0] == name
+                           and any(member[0] != name for member in placed["nets"][net])]
+                checker.expect(bool(outputs), f"used spare {name} drives nothing")
+                if master.startswith("SDFH"):
+                    checker.expect(name in chained, f"used spare scan flop {name} is on no chain")
+                continue
+            checker.expect(name not in chained, f"unused spare flop {name} is on a scan chain")
+            for pin, net in pins_of[name]:
+                source = driver(net)
+                if source is not None and source[0] == name:
+                    continue
+                tied = source is not None and source[0].startswith(cluster + "_tie")
+                checker.expect(tied, f"input {name}/{pin} of an unused spare is not tied by its cluster")
+        if positions:
+            centers.append((sum(x for x, _ in positions) / len(positions), sum(y for _, y in positions) / len(positions)))
+    reach = float(settings["spare_reach"]) * dbu
+    farthest = 0.0
+    for name, (master, status, x, y, _) in placed["components"].items():
+        if status is None or name in spares or PHYSICAL.match(master) or master in MEMORY_COUNTS:
+            continue
+        nearest = min((abs(x - cx) ** 2 + abs(y - cy) ** 2) ** 0.5 for cx, cy in centers) if centers else float("inf")
+        farthest = max(farthest, nearest)
+    checker.expect(farthest <= reach, f"logic lies {farthest / dbu:.1f} um from the nearest spare cluster, "
+                                      f"more than {reach / dbu:.1f}")
+    by_cluster = defaultdict(list)
+    for name in used:
+        by_cluster[name.rsplit("_", 1)[0]].append(name.rsplit("_", 1)[1])
+    print(f"spares: {len(members)} of {len(clusters)} clusters, {len(spares)} cells, {len(used)} used, "
+          f"farthest logic {farthest / dbu:.1f} um from a cluster")
+    for cluster in sorted(by_cluster):
+        print(f"spares used in {cluster} ({clusters[cluster][2]}): {' '.join(sorted(by_cluster[cluster]))}")
+
+
+def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None):
     dbu = placed["dbu"]
     margin = float(settings["core_margin"]) * dbu
     halo = float(settings["macro_halo"]) * dbu
@@ -249,16 +370,15 @@ def check(floorplan, placed, settings, sizes, outputs, checker):
     for net, members in placed["nets"].items():
         for component, pin in members:
             net_of_pin[(component, pin)] = net
-    scan = {name for name, (master, *_) in placed["components"].items() if master.startswith("SDFH")}
-    plain = {name for name, (master, *_) in placed["components"].items() if master.startswith("DFF")}
+    spares = {name for name in placed["components"] if name.startswith("spare_")}
+    plain = {name for name, (master, *_) in placed["components"].items()
+             if master.startswith("DFF") and name not in spares}
     for name in plain:
         checker.expect(re.search(r"(^|\.)stage[12](\\?\[\d+\\?\])?\$", name) is not None,
                        f"{unescape(name)} is a plain flop that is no synchronizer stage")
-    for name in scan:
-        checker.expect(re.search(r"(^|\.)stage[12](\\?\[\d+\\?\])?\$", name) is None,
-                       f"synchronizer stage {unescape(name)} is on a scan chain")
 
     def driver(net):
+        """The output pin or input port that drives a net."""
         for component, pin in placed["nets"].get(net, []):
             if component == "PIN":
                 if placed["directions"].get(pin) == "INPUT":
@@ -283,6 +403,12 @@ def check(floorplan, placed, settings, sizes, outputs, checker):
             net = next((net_of_pin[(component, pin)] for pin in CLOCK_INPUTS if (component, pin) in net_of_pin), None)
         return None
 
+    used, spare_pins = spare_usage(placed, spares, net_of_pin, driver)
+    scan = {name for name, (master, *_) in placed["components"].items()
+            if master.startswith("SDFH") and (name not in spares or name in used)}
+    for name in scan:
+        checker.expect(re.search(r"(^|\.)stage[12](\\?\[\d+\\?\])?\$", name) is None,
+                       f"synchronizer stage {unescape(name)} is on a scan chain")
     loads = defaultdict(list)
     for net, members in placed["nets"].items():
         for component, pin in members:
@@ -339,6 +465,8 @@ def check(floorplan, placed, settings, sizes, outputs, checker):
         print(f"chain {index}: {length} flops, {want}")
     checker.expect(chains == expected, f"{chains} chains found, expected {expected}")
     checker.expect(seen == scan, f"{len(scan - seen)} scan flops are on no chain")
+    if clusters is not None:
+        check_spares(placed, settings, clusters, spares, used, spare_pins, seen, driver, checker)
     print(f"utilization at the floorplan {utilization:.2f}%, core {width:.2f} x {height:.2f} um, {len(macros)} memories")
 
 
@@ -347,23 +475,27 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with taps")
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched design")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--spares", help="cluster list that the spare cell stage wrote")
     parser.add_argument("--corrupt", action="store_true", help="check an altered copy that must fail")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     sizes, outputs = read_lefs(platform)
     settings = read_settings(arguments.settings)
+    settings["__path__"] = arguments.settings
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
     if arguments.corrupt:
         corrupt(placed)
 
     checker = Checker()
-    check(floorplan, placed, settings, sizes, outputs, checker)
-    for failure in checker.failures[:40]:
+    clusters = read_clusters(arguments.spares) if arguments.spares else None
+    check(floorplan, placed, settings, sizes, outputs, checker, clusters)
+    shown = checker.failures[:40] + [failure for failure in checker.failures[40:] if failure.startswith("cluster ")]
+    for failure in shown:
         print(f"FAIL {failure}")
-    if len(checker.failures) > 40:
-        print(f"FAIL and {len(checker.failures) - 40} more")
+    if len(checker.failures) > len(shown):
+        print(f"FAIL and {len(checker.failures) - len(shown)} more")
     print(f"{checker.passes} passed, {len(checker.failures)} failed")
     return 1 if checker.failures else 0
 

@@ -6,7 +6,7 @@ PLACED ?= $(BUILD)/detail
 SYNTH_NETLIST ?= $(BUILD)/synth/omu.v
 LATE_COMMON = flow/late_setup.tcl flow/settings.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: cts route finish late-checks signoff-base signoff routed-picture
+.PHONY: cts route finish late-checks base-eq signoff-base signoff routed-picture
 
 # Each stage reruns only when the content of its script, the shared files or the stage before it changes.
 $(LATE)/cts.key: $(PLACED).def $(SYNTH_NETLIST) $(LATE_COMMON) flow/cts.tcl FORCE
@@ -33,6 +33,8 @@ $(LATE)/final.def: $(LATE)/finish.key $(LATE)/route.def
 		|| (tail -n 30 $(LATE)/finish.log; exit 1)
 	$(PYTHON) flow/check_log.py $(LATE)/finish.log
 
+$(LATE)/final.odb $(LATE)/final.spef $(LATE)/final.v: $(LATE)/final.def ;
+
 cts: $(LATE)/cts.def
 route: $(LATE)/route.def
 finish: $(LATE)/final.def
@@ -46,22 +48,30 @@ LATE_CHECKS = CHECKS_BUILD=$(LATE)/checks SCAN_NETLIST=$(LATE)/final.v FOUR_STAT
 late-checks: $(LATE)/final.def
 	status=0; \
 	$(MAKE) -k checks $(LATE_CHECKS) || status=1; \
-	$(PYTHON) flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(LATE)/final.def || status=1; \
+	$(PYTHON) flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(LATE)/final.def \
+		--spares $(BUILD)/spares.txt || status=1; \
 	grep '^DRC' $(LATE)/finish.log; grep -q '^DRC 0 markers' $(LATE)/finish.log || status=1; \
 	exit $$status
 
-# The base's own checks and its whole sign-off, in that order. The supply sources of both configurations are first
+# The routed base against its RTL, with the job that proves every handed-over netlist.
+base-eq: $(LATE)/final.def
+	$(call prove,$(LATE)/eq,$(LATE)/final.v,$(RTL_FILES),$(BUILD)/synth/stages)
+
+# The base's own checks, its proof and its whole sign-off, in that order. The supply sources of both configurations are first
 # written again from this build's grid. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff-base: $(LATE)/final.def
 	$(MAKE) bumps
 	$(MAKE) late-checks
+	$(MAKE) base-eq
 	$(SIGNOFF) run signoff/omu.toml --out build/signoff/omu $(SIGNOFF_FLAGS)
 
-# Everything from a clean checkout: the base from synthesis to GDS and its sign-off, then the ECO round on it, its
-# equivalence, its change count and its sign-off. Make stops at the first step that fails.
+# Everything from a clean checkout: the base from synthesis to GDS and its sign-off, the metal-only fix on it with
+# its proof and sign-off, then the 800 MHz round on the fixed base with its proof, change count and sign-off. Make
+# stops at the first step that fails.
 signoff: signoff-base
+	$(MAKE) fix-signoff
 	$(MAKE) eco-signoff
-	@echo "SIGNOFF CHAIN PASS base and ECO"
+	@echo "SIGNOFF CHAIN PASS base, fix and 800 MHz round"
 
 # PICTURE
 # doc/omu_routed.png is this picture, cut down to 900 pixels and 64 colours.

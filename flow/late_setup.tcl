@@ -24,13 +24,20 @@ foreach {corner process} {slow SS fast FF} {
 
 # Stops the stage on any endpoint that no constraint reaches. Once the port budgets follow the tree, an input port
 # that drives nothing (apb_paddr[1:0], which the APB unit ignores) is listed as well. Such a port has no path to
-# time, so it alone is let through, and it is named in the log.
+# time, so it alone is let through, and it is named in the log. So are the clock pins of spare flops that are still
+# held on their cluster's tie cell.
 proc check_timed {} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops }
     set faults {}
+    set held 0
     foreach line [split $text "\n"] {
         if {[string trim $line] eq ""} continue
         if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line]} continue
+        if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} continue
+        if {[held_spare_clock $line]} {
+            incr held
+            continue
+        }
         set name [string trim $line]
         set port [get_ports -quiet $name]
         if {[string match " *" $line] && [llength $port] && [get_property $port direction] eq "input"} {
@@ -46,4 +53,5 @@ proc check_timed {} {
         puts [join $faults "\n"]
         error "CHECK constraints leave paths untimed"
     }
+    puts "CHECK every endpoint is timed; $held spare flop clock pins are held on tie cells"
 }

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-read_db $build/place.odb
+read_db $build/spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,6 +27,7 @@ proc clock_port {iterm} {
 set flops [dict create clk_core {} pclk {}]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set port [clock_port [$inst findITerm CLK]]
     if {![dict exists $flops $port]} { error "SCAN [$inst getName] is clocked from '$port', which has no chain" }
     lassign [$inst getLocation] x y

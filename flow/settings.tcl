@@ -26,3 +26,22 @@ set place_density 0.62
 # SCAN
 set core_chains 7
 set apb_chains 1
+
+# SPARE CELLS
+# One cluster a bin of logic, and more over the units that the requirements name as risks. A risk group lists its
+# register patterns and how many clusters it gets; its registers are split at the median along their longer extent.
+set spare_bin 42.0
+set spare_bin_cells 150
+set spare_reach 35.0            ;# farthest logic from a cluster on the final layout
+set spare_place_reach 33.0      ;# the same at insertion, leaving room for the moves of legalization
+set spare_flavour L
+set spare_mix {inv0 INVx2 inv1 INVx2 buf0 BUFx2 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1 aoi21 AOI21x1 oai21 OAI21x1 aoi22 AOI22x1 oai22 OAI22x1 ao22 AO22x1 xor XOR2x1 dff0 DFFHQNx1 dff1 DFFHQNx1 sdff SDFHx1 tie0 TIELOx1 tie1 TIELOx1}
+set spare_risks {
+    label    2 {u_label.*}
+    feature  2 {u_feature.stage* u_feature.write_entry* u_feature.record_entry*}
+    lane0    1 {g_lane?0?.u_peak_lane.*}
+    lane1    1 {g_lane?1?.u_peak_lane.*}
+    lane2    1 {g_lane?2?.u_peak_lane.*}
+    lane3    1 {g_lane?3?.u_peak_lane.*}
+    apb      2 {u_apb.*}
+}
