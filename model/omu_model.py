@@ -20,6 +20,16 @@ QUIET_MARGIN = 40
 RESET_ACCESS_END = 60      # an access that a core reset ends with an error is over by then
 RESET_INSIDE_LEAD = (40, 120)  # cycles from an access's planned start to the core reset it meets
 
+# Core reset contract of the APB unit. Under '1.0' an access that ends with apb_pslverr after a core reset
+# shorter than two pclk cycles plus two clk_core cycles may still take effect. Under 'fixed' it never does,
+# and rst_core_n must stay high for six pclk cycles between two core resets. The fixed contract keeps the
+# 1.0 rule for the first access after a reset only from two pclk cycles plus four clk_core cycles on. Cycle
+# counts are taken at 800 MHz, which needs the most clk_core cycles for a pclk time.
+CONTRACTS = ('1.0', 'fixed')
+RESET_CONTRACT = '1.0'
+RESET_GAP_MIN = 48
+RESET_FOURTH_EDGE_MIN = 20
+
 # APB timing (pclk cycles with apb_pready low after the setup phase). A core access set up right after
 # another one ends waits one cycle more for the core's busy level to cross, also after a calibration command.
 CORE_ACCESS_WAITS = 3
@@ -496,6 +506,8 @@ class Scenario:
     tail: int = 1000
     measure_profile_cycles: bool = False
     seed: int = 1
+    contract: str = RESET_CONTRACT
+    reset_sweep: int = 0           # fall phases of the shortest core reset, swept after the run
 
 
 class ScheduleError(Exception):
@@ -582,7 +594,16 @@ def simulate(scenario):
     cal_regs = {0x040: 0, 0x044: 0, 0x048: 0, 0x04C: 0}
     table = CalibrationTable()
     banks = [[None] * COLUMNS, [None] * COLUMNS]
-    state = {'write_bank': 0, 'profile_count': 0, 'in_reset': False}
+    state = {'write_bank': 0, 'profile_count': 0, 'in_reset': False, 'contract': scenario.contract}
+
+    # core reset contract
+    if scenario.contract not in CONTRACTS:
+        raise ScheduleError(f'unknown core reset contract {scenario.contract!r}')
+    resets = [(0, scenario.reset_release)] + [info['reset'] for info in frames if info['reset']]
+    if scenario.contract == 'fixed':
+        for before, after in zip(resets, resets[1:]):
+            if after[0] - before[0] - before[1] < RESET_GAP_MIN:
+                raise ScheduleError(f'core reset at {after[0]} follows the one before by less than six pclk cycles')
     labeler = Labeler()
     snapshots = {}
     quiet = {name: [] for name in ('frame', 'late', 'overflow', 'objects', 'profile')}
@@ -860,6 +881,8 @@ def perform(op, config, status, cal_regs, table, labeler, check_quiet, window_bo
     if op.after_core_reset:
         if not in_reset:
             raise ScheduleError(f'op at {op.start} is to follow a core reset but is not planned inside one')
+        if state['contract'] == 'fixed' and reset[1] < RESET_FOURTH_EDGE_MIN:
+            raise ScheduleError(f'op at {op.start}: the core reset at {reset[0]} is too short for the fourth pclk edge')
         if op.write or not core:
             raise ScheduleError('the access after a core reset is a read of a core register')
         in_reset = False
