@@ -4,7 +4,8 @@ import pathlib
 import numpy as np
 
 from omu_model import (
-    ADDRESS, COLUMNS, ROWS, ApbOp, CalibrationTable, Profile, Scenario, EVENT_CORE_RESET, EVENT_GAP,
+    ADDRESS, CONFIG, CONTRACTS, COLUMNS, RESET_CONTRACT, ROWS, ApbOp, CalibrationTable, Profile, Scenario,
+    EVENT_CORE_RESET, EVENT_GAP,
     EVENT_SOL_EXTRA, EVENT_SOP_EARLY, EVENT_SOP_MISSING, POINT_LATENCY, READY_HIGH, READY_LOW, READY_RANDOM_25,
     READY_RANDOM_50, READY_RANDOM_75, column_word, simulate, timeline,
 )
@@ -15,6 +16,10 @@ PROFILE_CYCLES = ROWS * 512
 # where the profile's usual column word is something else.
 EXPLICIT_ZERO = 1 << 10
 BELT_ROW = 2
+# The shortest core reset falls at this many points spread over one pclk cycle, and the register that the
+# accesses around it write.
+SWEEP_PHASES = 25
+SWEEP_REGISTER = 'PEAK_THRESHOLD'
 # Objects of the capacity run that widen to the left in every profile, and the objects joined to
 # their right neighbour in the last of those profiles.
 WIDENING_OBJECTS = 120
@@ -392,6 +397,7 @@ def run_reset_core():
     run.op(6, reset_at - 60 - frames[6]['sop'], False, 'PEAK_THRESHOLD', core_reset_inside=True, expect=0x77)
     run.op(6, reset_at + length - 30 - frames[6]['sop'], False, 'PEAK_THRESHOLD', after_core_reset=True,
            expect=0x40)
+    run.scenario.reset_sweep = SWEEP_PHASES
     return run.build()
 
 
@@ -638,6 +644,10 @@ def write_case(scenario, expected, folder):
     info = [len(scenario.profiles), len(expected.records), len(scenario.ops), len(scenario.ready), expected.end,
             scenario.reset_release, scenario.apb_reset_pclk, scenario.start,
             int(scenario.measure_profile_cycles), scenario.seed]
+    if scenario.reset_sweep:
+        address = ADDRESS[SWEEP_REGISTER]
+        info += [scenario.reset_sweep, CONTRACTS.index(scenario.contract),
+                 address | CONFIG[address][1] << 16 | CONFIG[address][2] << 32]
     write_words(folder / 'info.hex', info)
     write_words(folder / 'profiles.hex', profiles)
     write_words(folder / 'pixels.hex', pixels, sparse=True)
@@ -650,10 +660,13 @@ def write_case(scenario, expected, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', default=str(pathlib.Path(__file__).resolve().parent.parent / 'tests' / 'cases'))
+    parser.add_argument('--contract', choices=CONTRACTS, default=RESET_CONTRACT,
+                        help='core reset contract that the bench checks')
     parser.add_argument('runs', nargs='*', default=list(RUNS))
     arguments = parser.parse_args()
     for name in arguments.runs:
         scenario = RUNS[name]()
+        scenario.contract = arguments.contract
         expected = simulate(scenario)
         if name in CHECKS:
             CHECKS[name](scenario, expected)

@@ -19,6 +19,7 @@ module omu_tb;
 
   // DESIGN
   logic        rst_core_n;
+  logic        stimulus_reset_n, sweep_reset_n;
   logic        pix_valid, pix_sop, pix_sol;
   logic [39:0] pix_data;
   logic        col_valid, col_sol;
@@ -51,8 +52,11 @@ module omu_tb;
   );
 
   // BENCH UNITS
+  // The APB unit pulls the core reset itself for the short resets that it times against pclk.
+  assign rst_core_n = stimulus_reset_n && sweep_reset_n;
+
   omu_tb_stimulus u_stimulus (
-    .clk_core(clk_core), .cycle(cycle), .rst_core_n(rst_core_n),
+    .clk_core(clk_core), .cycle(cycle), .rst_core_n(stimulus_reset_n),
     .pix_valid(pix_valid), .pix_sop(pix_sop), .pix_sol(pix_sol), .pix_data(pix_data),
     .col_valid(col_valid), .col_sol(col_sol), .col_data(col_data)
   );
@@ -69,7 +73,7 @@ module omu_tb;
   );
 
   omu_tb_apb u_apb (
-    .pclk(pclk), .cycle(cycle), .rst_core_n(rst_core_n), .presetn(presetn),
+    .pclk(pclk), .cycle(cycle), .rst_core_n(rst_core_n), .sweep_reset_n(sweep_reset_n), .presetn(presetn),
     .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr),
     .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr)
   );

@@ -7,6 +7,7 @@ module omu_tb_apb #(
   input  logic        pclk,
   input  logic [63:0] cycle,
   input  logic        rst_core_n,
+  output logic        sweep_reset_n,
   output logic        presetn,
   output logic        apb_psel,
   output logic        apb_penable,
@@ -29,6 +30,7 @@ module omu_tb_apb #(
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) test = "";
+    for (int i = 0; i < 16; i++) info[i] = '0;
     if (test != "") begin
       $readmemh({"tests/cases/", test, "/info.hex"}, info);
       $readmemh({"tests/cases/", test, "/ops.hex"}, ops);
@@ -139,6 +141,186 @@ module omu_tb_apb #(
     end
   end
 
+  // SHORTEST CORE RESET
+  // rst_core_n is pulled low for three clk_core cycles, with the fall placed at points spread over one pclk
+  // cycle, because only some phases let pclk catch the core's short offline pulse. Each reset meets one
+  // write, and a read well after the reset shows whether the write took effect.
+  localparam int CONTRACT_FIXED = 1;
+  localparam realtime PIN_CLEARANCE = 0.05;  // rst_core_n changes this far from any clk_core edge
+
+  int      sweep_errors_kept = 0;
+  int      sweep_errors_taken = 0;
+  int      sweep_normal = 0;
+  int      sweep_raced = 0;
+  int      sweep_raced_taken = 0;
+  bit      sweeping = 0;
+  realtime core_edges [$];
+  realtime pclk_edges [$];
+  realtime sweep_fall_at, sweep_rise_at;
+  realtime sweep_fell = 0;
+  realtime sweep_rose = 0;
+  event    sweep_pulse;
+
+  initial sweep_reset_n = 1;
+
+  always @(cycle) if (sweeping) core_edges.push_back($realtime);
+  always @(posedge pclk) if (sweeping) pclk_edges.push_back($realtime);
+
+  always @(sweep_pulse) begin
+    #(sweep_fall_at - $realtime);
+    sweep_reset_n = 0;
+    sweep_fell = $realtime;
+    #(sweep_rise_at - $realtime);
+    sweep_reset_n = 1;
+    sweep_rose = $realtime;
+  end
+
+  // Edge n after the given time, or -1 where the trial has not recorded it.
+  function automatic realtime core_edge_after(realtime moment, int n);
+    foreach (core_edges[i])
+      if (core_edges[i] > moment && --n == 0) return core_edges[i];
+    return -1.0;
+  endfunction
+
+  function automatic realtime pclk_edge_after(realtime moment, int n);
+    foreach (pclk_edges[i])
+      if (pclk_edges[i] > moment && --n == 0) return pclk_edges[i];
+    return -1.0;
+  endfunction
+
+  function automatic realtime later(realtime a, realtime b);
+    return (a < 0 || b < 0) ? -1.0 : (a > b ? a : b);
+  endfunction
+
+  // Returns whether the write was set up at or after the first pclk edge that the contract serves normally.
+  task automatic sweep_trial(input int trial, input realtime fall_offset, input int edge_offset, output bit served);
+    automatic int contract = int'(info[11]);
+    automatic logic [11:0] address = info[12][11:0];
+    automatic logic [31:0] mask = 32'(info[12][31:16]);
+    automatic logic [31:0] reset_value = info[12][63:32];
+    automatic logic [31:0] value = (32'h200 | 32'(trial[7:0])) & mask;
+    automatic int number = op_count + trial;
+    realtime base, phase, setup_edge, read_edge, drop_edge, edge3_fall, edge3_rise, release_edge, first_served;
+    realtime setup_time, read_time;
+    logic [31:0] read_data, readback;
+    bit error, read_error, taken;
+    longint finished;
+    int waited, read_waited;
+    string what;
+
+    // place the pulse
+    core_edges.delete();
+    pclk_edges.delete();
+    @(posedge pclk);
+    base = $realtime + 40.0;
+    sweep_fall_at = base + fall_offset;
+    phase = sweep_fall_at - core_edge;
+    while (phase >= core_period) phase -= core_period;
+    if (phase < PIN_CLEARANCE || phase > core_period - PIN_CLEARANCE) sweep_fall_at += 2.0 * PIN_CLEARANCE;
+    sweep_rise_at = sweep_fall_at + 3.0 * core_period;
+    if (int'(info[11]) == CONTRACT_FIXED && sweep_rose > 0 && sweep_fall_at - sweep_rose < 60.0)
+      fail($sformatf("short reset %0d falls %0.1f ns after the one before rose, six pclk cycles needed", trial,
+                     sweep_fall_at - sweep_rose));
+    -> sweep_pulse;
+
+    // the write at its edge, then the read once the core is surely back
+    setup_edge = base + 10.0 * (edge_offset + 1);
+    while ($realtime < setup_edge - 5.5) @(negedge pclk);
+    access(number, 1, address, value, 0, 1, 0, read_data, error, finished, waited, setup_time);
+    performed++;
+    drop_edge = setup_time + 5.0 + 10.0 * waited;
+    while ($realtime < base + 100.0) @(negedge pclk);
+    access(number, 0, address, 0, 0, 0, 0, readback, read_error, finished, read_waited, read_time);
+    performed++;
+    read_edge = read_time + 5.0;
+
+    // edges that the contract counts
+    edge3_fall = core_edge_after(sweep_fell, 3);
+    edge3_rise = core_edge_after(sweep_rose, 3);
+    release_edge = edge3_rise;
+    if (contract == CONTRACT_FIXED) begin
+      release_edge = later(release_edge, core_edge_after(pclk_edge_after(edge3_fall, 2), 3));
+      if (waited > 0 && drop_edge > edge3_fall)
+        release_edge = later(release_edge, core_edge_after(drop_edge, 3));
+    end
+    first_served = release_edge < 0 ? -1.0 : pclk_edge_after(release_edge, 3);
+    served = setup_edge >= first_served;
+    what = $sformatf("short reset %0d: write %03h set up %0.2f ns after rst_core_n fell", trial, address,
+                     setup_edge - sweep_fell);
+
+    if (setup_time + 5.0 - setup_edge > 0.01 || setup_edge - setup_time - 5.0 > 0.01)
+      fail($sformatf("%s: set up at %0.2f ns, planned %0.2f", what, setup_time + 5.0, setup_edge));
+    if (first_served < 0 || read_edge < first_served) begin
+      fail($sformatf("%s: read at %0.2f ns comes before the first pclk edge served normally (%0.2f)", what,
+                     read_edge, first_served));
+      return;
+    end
+    phase = core_edge_after(sweep_fell, 1) - sweep_fell;
+    if (phase < PIN_CLEARANCE / 2 || phase > core_period - PIN_CLEARANCE / 2)
+      fail($sformatf("%s: rst_core_n fell %0.3f ns before a clk_core edge", what, phase));
+    if (read_error) begin
+      fail($sformatf("%s: the read back ended with apb_pslverr", what));
+      return;
+    end
+    readback &= mask;
+    if (readback != value && readback != reset_value) begin
+      fail($sformatf("%s: read back %03h, neither the reset value %03h nor the write %03h", what, readback,
+                     reset_value, value));
+      return;
+    end
+    taken = readback == value;
+
+    // outcome
+    if (!error) sweep_normal++;
+    else if (taken) sweep_errors_taken++;
+    else sweep_errors_kept++;
+    if (error && waited > 0 && setup_edge > edge3_fall) begin
+      sweep_raced++;
+      if (taken) sweep_raced_taken++;
+    end
+
+    if ($test$plusargs("sweep_trace"))
+      $display("sweep %0d: fall %0.3f rise %0.3f, setup %0.3f, edge 3 %0.3f and %0.3f, served from %0.3f: %s%s%s",
+               trial, sweep_fell, sweep_rose, setup_edge, edge3_fall, edge3_rise, first_served,
+               error ? "apb_pslverr" : "normal", taken ? ", taken" : "", waited > 0 ? ", request raised" : "");
+
+    // contract
+    if (served && (error || !taken))
+      fail($sformatf("%s, %0.2f ns after the first pclk edge served normally: %s", what,
+                     setup_edge - first_served, error ? "apb_pslverr" : "no effect"));
+    if (error && taken && (contract == CONTRACT_FIXED || sweep_rose - sweep_fell >= 20.0 + 2.0 * core_period))
+      fail($sformatf("%s: apb_pslverr, yet the write took effect", what));
+    if (!error && !taken && setup_edge > edge3_fall)
+      fail($sformatf("%s: ended normally after the reset acted, yet took no effect", what));
+    if (setup_edge < sweep_fell && error == (edge3_fall > setup_edge + 10.0))
+      fail($sformatf("%s: in flight, ended %s although clk_core edge 3 came %0.2f ns after the setup edge", what,
+                     error ? "with apb_pslverr" : "normally", edge3_fall - setup_edge));
+    if (contract != CONTRACT_FIXED && (first_served < pclk_edge_after(sweep_rose, 3)
+                                       || first_served > pclk_edge_after(sweep_rose, 4)))
+      fail($sformatf("%s: pclk edge 3 after the reset is neither the third nor the fourth after the rise", what));
+  endtask
+
+  task automatic reset_sweep(int phases);
+    automatic int trial = 0;
+    sweeping = 1;
+    for (int phase = 0; phase < phases; phase++) begin
+      automatic realtime offset = 10.0 * (real'(phase) + 0.5) / real'(phases);
+      for (int edge_offset = -3; edge_offset <= 8; edge_offset++) begin
+        bit served;
+        sweep_trial(trial++, offset, edge_offset, served);
+        if (served) break;
+        if (edge_offset == 8) fail($sformatf("short reset %0d: no write served normally", trial - 1));
+      end
+    end
+    sweeping = 0;
+    $display("reset sweep, %s contract, clk_core %0.3f ns: %0d writes around the shortest core reset, %0d normal, %0d error without effect, %0d error with effect",
+             int'(info[11]) == CONTRACT_FIXED ? "fixed" : "1.0", core_period, trial, sweep_normal,
+             sweep_errors_kept, sweep_errors_taken);
+    $display("reset sweep: %0d writes raised their request during the reset and ended with an error, %0d of them with effect",
+             sweep_raced, sweep_raced_taken);
+    if (sweep_raced == 0) fail("reset sweep: no write met the short reset with its request up");
+  endtask
+
   initial begin
     presetn = 0;
     idle_bus();
@@ -234,6 +416,10 @@ module omu_tb_apb #(
       if (w3[63:32] != 0 && finished < longint'(w3[63:32]))
         fail($sformatf("access %0d to %03h ended at cycle %0d, inside the point window that ends at %0d",
                        number, address, finished, w3[63:32]));
+    end
+    if (info[10] != 0) begin
+      while (longint'(cycle) < longint'(info[4])) @(negedge pclk);
+      reset_sweep(int'(info[10]));
     end
     done = 1;
   end
