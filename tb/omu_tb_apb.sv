@@ -141,10 +141,11 @@ module omu_tb_apb #(
     end
   end
 
-  // SHORTEST CORE RESET
-  // rst_core_n is pulled low for three clk_core cycles, with the fall placed at points spread over one pclk
-  // cycle, because only some phases let pclk catch the core's short offline pulse. Each reset meets one
-  // write, and a read well after the reset shows whether the write took effect.
+  // SHORT CORE RESETS
+  // rst_core_n is pulled low for three clk_core cycles, and then for two pclk plus two clk_core cycles, with
+  // the fall placed at points spread over one pclk cycle, because only some phases let pclk catch the
+  // core's short offline pulse. Each reset meets one write, and a read well after the reset shows whether
+  // the write took effect.
   localparam int CONTRACT_FIXED = 1;
   localparam realtime PIN_CLEARANCE = 0.05;  // rst_core_n changes this far from any clk_core edge
 
@@ -193,7 +194,8 @@ module omu_tb_apb #(
   endfunction
 
   // Returns whether the write was set up at or after the first pclk edge that the contract serves normally.
-  task automatic sweep_trial(input int trial, input realtime fall_offset, input int edge_offset, output bit served);
+  task automatic sweep_trial(input int trial, input realtime length, input realtime fall_offset, input int edge_offset,
+                             output bit served);
     automatic int contract = int'(info[11]);
     automatic logic [11:0] address = info[12][11:0];
     automatic logic [31:0] mask = 32'(info[12][31:16]);
@@ -217,9 +219,12 @@ module omu_tb_apb #(
     phase = sweep_fall_at - core_edge;
     while (phase >= core_period) phase -= core_period;
     if (phase < PIN_CLEARANCE || phase > core_period - PIN_CLEARANCE) sweep_fall_at += 2.0 * PIN_CLEARANCE;
-    sweep_rise_at = sweep_fall_at + 3.0 * core_period;
+    sweep_rise_at = sweep_fall_at + length;
+    phase = sweep_rise_at - core_edge;
+    while (phase >= core_period) phase -= core_period;
+    if (phase < PIN_CLEARANCE || phase > core_period - PIN_CLEARANCE) sweep_rise_at += 2.0 * PIN_CLEARANCE;
     if (int'(info[11]) == CONTRACT_FIXED && sweep_rose > 0 && sweep_fall_at - sweep_rose < 60.0)
-      fail($sformatf("short reset %0d falls %0.1f ns after the one before rose, six pclk cycles needed", trial,
+      fail($sformatf("reset %0d falls %0.1f ns after the one before rose, six pclk cycles needed", trial,
                      sweep_fall_at - sweep_rose));
     -> sweep_pulse;
 
@@ -229,7 +234,7 @@ module omu_tb_apb #(
     access(number, 1, address, value, 0, 1, 0, read_data, error, finished, waited, setup_time);
     performed++;
     drop_edge = setup_time + 5.0 + 10.0 * waited;
-    while ($realtime < base + 100.0) @(negedge pclk);
+    while ($realtime < base + 90.0) @(negedge pclk);
     access(number, 0, address, 0, 0, 0, 0, readback, read_error, finished, read_waited, read_time);
     performed++;
     read_edge = read_time + 5.0;
@@ -239,14 +244,16 @@ module omu_tb_apb #(
     edge3_rise = core_edge_after(sweep_rose, 3);
     release_edge = edge3_rise;
     if (contract == CONTRACT_FIXED) begin
-      release_edge = later(release_edge, core_edge_after(pclk_edge_after(edge3_fall, 2), 3));
-      if (waited > 0 && drop_edge > edge3_fall)
+      automatic realtime seen_edge = pclk_edge_after(edge3_fall, 2);
+      release_edge = later(release_edge, core_edge_after(seen_edge, 3));
+      // pclk raises no request after the edge at which it takes in the reset
+      if (waited > 0 && setup_edge <= seen_edge && drop_edge > seen_edge)
         release_edge = later(release_edge, core_edge_after(drop_edge, 3));
     end
     first_served = release_edge < 0 ? -1.0 : pclk_edge_after(release_edge, 3);
     served = setup_edge >= first_served;
-    what = $sformatf("short reset %0d: write %03h set up %0.2f ns after rst_core_n fell", trial, address,
-                     setup_edge - sweep_fell);
+    what = $sformatf("reset %0d of %0.2f ns: write %03h set up %0.2f ns after rst_core_n fell", trial,
+                     sweep_rose - sweep_fell, address, setup_edge - sweep_fell);
 
     if (setup_time + 5.0 - setup_edge > 0.01 || setup_edge - setup_time - 5.0 > 0.01)
       fail($sformatf("%s: set up at %0.2f ns, planned %0.2f", what, setup_time + 5.0, setup_edge));
@@ -258,6 +265,9 @@ module omu_tb_apb #(
     phase = core_edge_after(sweep_fell, 1) - sweep_fell;
     if (phase < PIN_CLEARANCE / 2 || phase > core_period - PIN_CLEARANCE / 2)
       fail($sformatf("%s: rst_core_n fell %0.3f ns before a clk_core edge", what, phase));
+    phase = core_edge_after(sweep_rose, 1) - sweep_rose;
+    if (phase < PIN_CLEARANCE / 2 || phase > core_period - PIN_CLEARANCE / 2)
+      fail($sformatf("%s: rst_core_n rose %0.3f ns before a clk_core edge", what, phase));
     if (read_error) begin
       fail($sformatf("%s: the read back ended with apb_pslverr", what));
       return;
@@ -288,7 +298,7 @@ module omu_tb_apb #(
     if (served && (error || !taken))
       fail($sformatf("%s, %0.2f ns after the first pclk edge served normally: %s", what,
                      setup_edge - first_served, error ? "apb_pslverr" : "no effect"));
-    if (error && taken && (contract == CONTRACT_FIXED || sweep_rose - sweep_fell >= 20.0 + 2.0 * core_period))
+    if (error && taken && (contract == CONTRACT_FIXED || sweep_rose - sweep_fell >= 20.0 + 3.0 * core_period))
       fail($sformatf("%s: apb_pslverr, yet the write took effect", what));
     if (!error && !taken && setup_edge > edge3_fall)
       fail($sformatf("%s: ended normally after the reset acted, yet took no effect", what));
@@ -300,25 +310,38 @@ module omu_tb_apb #(
       fail($sformatf("%s: pclk edge 3 after the reset is neither the third nor the fourth after the rise", what));
   endtask
 
+  // The longer reset is the shortest for which the 1.0 contract promises that an error leaves no effect. The
+  // pin is low for a little more than two pclk plus three clk_core cycles, because only whole clk_core
+  // cycles of it reach the core. It falls at half as many points, to keep the run short.
   task automatic reset_sweep(int phases);
     automatic int trial = 0;
     sweeping = 1;
-    for (int phase = 0; phase < phases; phase++) begin
-      automatic realtime offset = 10.0 * (real'(phase) + 0.5) / real'(phases);
-      for (int edge_offset = -3; edge_offset <= 8; edge_offset++) begin
-        bit served;
-        sweep_trial(trial++, offset, edge_offset, served);
-        if (served) break;
-        if (edge_offset == 8) fail($sformatf("short reset %0d: no write served normally", trial - 1));
+    for (int run = 0; run < 2; run++) begin
+      automatic realtime length = run == 0 ? 3.0 * core_period : 20.0 + 3.0 * core_period + 0.01;
+      automatic int first = trial;
+      sweep_normal = 0;
+      sweep_errors_kept = 0;
+      sweep_errors_taken = 0;
+      sweep_raced = 0;
+      sweep_raced_taken = 0;
+      automatic int points = run == 0 ? phases : (phases + 1) / 2;
+      for (int phase = 0; phase < points; phase++) begin
+        automatic realtime offset = 10.0 * (real'(phase) + 0.5) / real'(points);
+        for (int edge_offset = -3; edge_offset <= 8; edge_offset++) begin
+          bit served;
+          sweep_trial(trial++, length, offset, edge_offset, served);
+          if (served) break;
+          if (edge_offset == 8) fail($sformatf("reset %0d: no write served normally", trial - 1));
+        end
       end
+      $display("reset sweep, %s contract, clk_core %0.3f ns, rst_core_n low %0.2f ns: %0d writes, %0d normal, %0d error without effect, %0d error with effect",
+               int'(info[11]) == CONTRACT_FIXED ? "fixed" : "1.0", core_period, length, trial - first, sweep_normal,
+               sweep_errors_kept, sweep_errors_taken);
+      $display("reset sweep: %0d writes raised their request during the reset and ended with an error, %0d of them with effect",
+               sweep_raced, sweep_raced_taken);
+      if (sweep_raced == 0) fail("reset sweep: no write met the reset with its request up");
     end
     sweeping = 0;
-    $display("reset sweep, %s contract, clk_core %0.3f ns: %0d writes around the shortest core reset, %0d normal, %0d error without effect, %0d error with effect",
-             int'(info[11]) == CONTRACT_FIXED ? "fixed" : "1.0", core_period, trial, sweep_normal,
-             sweep_errors_kept, sweep_errors_taken);
-    $display("reset sweep: %0d writes raised their request during the reset and ended with an error, %0d of them with effect",
-             sweep_raced, sweep_raced_taken);
-    if (sweep_raced == 0) fail("reset sweep: no write met the short reset with its request up");
   endtask
 
   initial begin
