@@ -179,13 +179,19 @@ module omu_tb_apb #(
   // Edge n after the given time, or -1 where the trial has not recorded it.
   function automatic realtime core_edge_after(realtime moment, int n);
     foreach (core_edges[i])
-      if (core_edges[i] > moment && --n == 0) return core_edges[i];
+      if (core_edges[i] > moment) begin
+        n--;
+        if (n == 0) return core_edges[i];
+      end
     return -1.0;
   endfunction
 
   function automatic realtime pclk_edge_after(realtime moment, int n);
     foreach (pclk_edges[i])
-      if (pclk_edges[i] > moment && --n == 0) return pclk_edges[i];
+      if (pclk_edges[i] > moment) begin
+        n--;
+        if (n == 0) return pclk_edges[i];
+      end
     return -1.0;
   endfunction
 
@@ -314,17 +320,18 @@ module omu_tb_apb #(
   // pin is low for a little more than two pclk plus three clk_core cycles, because only whole clk_core
   // cycles of it reach the core. It falls at half as many points, to keep the run short.
   task automatic reset_sweep(int phases);
+    automatic string contract_name = int'(info[11]) == CONTRACT_FIXED ? "fixed" : "1.0";
     automatic int trial = 0;
     sweeping = 1;
     for (int run = 0; run < 2; run++) begin
       automatic realtime length = run == 0 ? 3.0 * core_period : 20.0 + 3.0 * core_period + 0.01;
+      automatic int points = run == 0 ? phases : (phases + 1) / 2;
       automatic int first = trial;
       sweep_normal = 0;
       sweep_errors_kept = 0;
       sweep_errors_taken = 0;
       sweep_raced = 0;
       sweep_raced_taken = 0;
-      automatic int points = run == 0 ? phases : (phases + 1) / 2;
       for (int phase = 0; phase < points; phase++) begin
         automatic realtime offset = 10.0 * (real'(phase) + 0.5) / real'(points);
         for (int edge_offset = -3; edge_offset <= 8; edge_offset++) begin
@@ -335,8 +342,8 @@ module omu_tb_apb #(
         end
       end
       $display("reset sweep, %s contract, clk_core %0.3f ns, rst_core_n low %0.2f ns: %0d writes, %0d normal, %0d error without effect, %0d error with effect",
-               int'(info[11]) == CONTRACT_FIXED ? "fixed" : "1.0", core_period, length, trial - first, sweep_normal,
-               sweep_errors_kept, sweep_errors_taken);
+               contract_name, core_period, length, trial - first, sweep_normal, sweep_errors_kept,
+               sweep_errors_taken);
       $display("reset sweep: %0d writes raised their request during the reset and ended with an error, %0d of them with effect",
                sweep_raced, sweep_raced_taken);
       if (sweep_raced == 0) fail("reset sweep: no write met the reset with its request up");
