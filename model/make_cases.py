@@ -646,8 +646,7 @@ def write_case(scenario, expected, folder):
             int(scenario.measure_profile_cycles), scenario.seed]
     if scenario.reset_sweep:
         address = ADDRESS[SWEEP_REGISTER]
-        info += [scenario.reset_sweep, CONTRACTS.index(scenario.contract),
-                 address | CONFIG[address][1] << 16 | CONFIG[address][2] << 32]
+        info += [scenario.reset_sweep, address | CONFIG[address][1] << 16 | CONFIG[address][2] << 32]
     write_words(folder / 'info.hex', info)
     write_words(folder / 'profiles.hex', profiles)
     write_words(folder / 'pixels.hex', pixels, sparse=True)
@@ -661,7 +660,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', default=str(pathlib.Path(__file__).resolve().parent.parent / 'tests' / 'cases'))
     parser.add_argument('--contract', choices=CONTRACTS, default=RESET_CONTRACT,
-                        help='core reset contract that the bench checks')
+                        help='core reset contract that the cases must keep to')
     parser.add_argument('runs', nargs='*', default=list(RUNS))
     arguments = parser.parse_args()
     for name in arguments.runs:

@@ -146,7 +146,7 @@ module omu_tb_apb #(
   // the fall placed at points spread over one pclk cycle, because only some phases let pclk catch the
   // core's short offline pulse. Each reset meets one write, and a read well after the reset shows whether
   // the write took effect.
-  localparam int CONTRACT_FIXED = 1;
+  localparam bit FIXED_CONTRACT = 1'b0;      // 1.0 core reset contract, or the fixed one
   localparam realtime PIN_CLEARANCE = 0.05;  // rst_core_n changes this far from any clk_core edge
 
   int      sweep_errors_kept = 0;
@@ -202,10 +202,9 @@ module omu_tb_apb #(
   // Returns whether the write was set up at or after the first pclk edge that the contract serves normally.
   task automatic sweep_trial(input int trial, input realtime length, input realtime fall_offset, input int edge_offset,
                              output bit served);
-    automatic int contract = int'(info[11]);
-    automatic logic [11:0] address = info[12][11:0];
-    automatic logic [31:0] mask = 32'(info[12][31:16]);
-    automatic logic [31:0] reset_value = info[12][63:32];
+    automatic logic [11:0] address = info[11][11:0];
+    automatic logic [31:0] mask = 32'(info[11][31:16]);
+    automatic logic [31:0] reset_value = info[11][63:32];
     automatic logic [31:0] value = (32'h200 | 32'(trial[7:0])) & mask;
     automatic int number = op_count + trial;
     realtime base, phase, setup_edge, read_edge, drop_edge, edge3_fall, edge3_rise, release_edge, first_served;
@@ -229,7 +228,7 @@ module omu_tb_apb #(
     phase = sweep_rise_at - core_edge;
     while (phase >= core_period) phase -= core_period;
     if (phase < PIN_CLEARANCE || phase > core_period - PIN_CLEARANCE) sweep_rise_at += 2.0 * PIN_CLEARANCE;
-    if (int'(info[11]) == CONTRACT_FIXED && sweep_rose > 0 && sweep_fall_at - sweep_rose < 60.0)
+    if (FIXED_CONTRACT && sweep_rose > 0 && sweep_fall_at - sweep_rose < 60.0)
       fail($sformatf("reset %0d falls %0.1f ns after the one before rose, six pclk cycles needed", trial,
                      sweep_fall_at - sweep_rose));
     -> sweep_pulse;
@@ -249,7 +248,7 @@ module omu_tb_apb #(
     edge3_fall = core_edge_after(sweep_fell, 3);
     edge3_rise = core_edge_after(sweep_rose, 3);
     release_edge = edge3_rise;
-    if (contract == CONTRACT_FIXED) begin
+    if (FIXED_CONTRACT) begin
       automatic realtime seen_edge = pclk_edge_after(edge3_fall, 2);
       release_edge = later(release_edge, core_edge_after(seen_edge, 3));
       // pclk raises no request after the edge at which it takes in the reset
@@ -304,15 +303,15 @@ module omu_tb_apb #(
     if (served && (error || !taken))
       fail($sformatf("%s, %0.2f ns after the first pclk edge served normally: %s", what,
                      setup_edge - first_served, error ? "apb_pslverr" : "no effect"));
-    if (error && taken && (contract == CONTRACT_FIXED || sweep_rose - sweep_fell >= 20.0 + 3.0 * core_period))
+    if (error && taken && (FIXED_CONTRACT || sweep_rose - sweep_fell >= 20.0 + 3.0 * core_period))
       fail($sformatf("%s: apb_pslverr, yet the write took effect", what));
     if (!error && !taken && setup_edge > edge3_fall)
       fail($sformatf("%s: ended normally after the reset acted, yet took no effect", what));
     if (setup_edge < sweep_fell && error == (edge3_fall > setup_edge + 10.0))
       fail($sformatf("%s: in flight, ended %s although clk_core edge 3 came %0.2f ns after the setup edge", what,
                      error ? "with apb_pslverr" : "normally", edge3_fall - setup_edge));
-    if (contract != CONTRACT_FIXED && (first_served < pclk_edge_after(sweep_rose, 3)
-                                       || first_served > pclk_edge_after(sweep_rose, 4)))
+    if (!FIXED_CONTRACT && (first_served < pclk_edge_after(sweep_rose, 3)
+                            || first_served > pclk_edge_after(sweep_rose, 4)))
       fail($sformatf("%s: pclk edge 3 after the reset is neither the third nor the fourth after the rise", what));
   endtask
 
@@ -320,7 +319,7 @@ module omu_tb_apb #(
   // pin is low for a little more than two pclk plus three clk_core cycles, because only whole clk_core
   // cycles of it reach the core. It falls at half as many points, to keep the run short.
   task automatic reset_sweep(int phases);
-    automatic string contract_name = int'(info[11]) == CONTRACT_FIXED ? "fixed" : "1.0";
+    automatic string contract_name = FIXED_CONTRACT ? "fixed" : "1.0";
     automatic int trial = 0;
     sweeping = 1;
     for (int run = 0; run < 2; run++) begin
