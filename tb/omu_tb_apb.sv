@@ -154,6 +154,7 @@ module omu_tb_apb #(
   int      sweep_normal = 0;
   int      sweep_raced = 0;
   int      sweep_raced_taken = 0;
+  int      sweep_edge_before = 0;
   bit      sweeping = 0;
   realtime core_edges [$];
   realtime pclk_edges [$];
@@ -208,6 +209,7 @@ module omu_tb_apb #(
     automatic logic [31:0] value = (32'h200 | 32'(trial[7:0])) & mask;
     automatic int number = op_count + trial;
     realtime base, phase, setup_edge, read_edge, drop_edge, edge3_fall, edge3_rise, release_edge, first_served;
+    realtime last_refused;
     realtime setup_time, read_time;
     logic [31:0] read_data, readback;
     bit error, read_error, taken;
@@ -248,14 +250,17 @@ module omu_tb_apb #(
     edge3_fall = core_edge_after(sweep_fell, 3);
     edge3_rise = core_edge_after(sweep_rose, 3);
     release_edge = edge3_rise;
+    // With four clk_core cycles shorter than a pclk cycle, edge 4 after pclk takes in the reset moves no pclk
+    // edge against edge 3, so the sweep cannot tell how many stages the acknowledgement takes.
     if (FIXED_CONTRACT) begin
       automatic realtime seen_edge = pclk_edge_after(edge3_fall, 2);
-      release_edge = later(release_edge, core_edge_after(seen_edge, 3));
+      release_edge = later(release_edge, core_edge_after(seen_edge, 4));
       // pclk raises no request after the edge at which it takes in the reset
       if (waited > 0 && setup_edge <= seen_edge && drop_edge > seen_edge)
         release_edge = later(release_edge, core_edge_after(drop_edge, 3));
     end
     first_served = release_edge < 0 ? -1.0 : pclk_edge_after(release_edge, 3);
+    last_refused = release_edge < 0 ? -1.0 : pclk_edge_after(release_edge, 2);
     served = setup_edge >= first_served;
     what = $sformatf("reset %0d of %0.2f ns: write %03h set up %0.2f ns after rst_core_n fell", trial,
                      sweep_rose - sweep_fell, address, setup_edge - sweep_fell);
@@ -310,6 +315,12 @@ module omu_tb_apb #(
     if (setup_edge < sweep_fell && error == (edge3_fall > setup_edge + 10.0))
       fail($sformatf("%s: in flight, ended %s although clk_core edge 3 came %0.2f ns after the setup edge", what,
                      error ? "with apb_pslverr" : "normally", edge3_fall - setup_edge));
+    if (FIXED_CONTRACT && setup_edge > edge3_fall && !served && !error)
+      fail($sformatf("%s, %0.2f ns before the first pclk edge served normally: ended normally", what,
+                     first_served - setup_edge));
+    if (FIXED_CONTRACT && setup_edge > edge3_fall && setup_edge > last_refused - 0.01
+        && setup_edge < last_refused + 0.01)
+      sweep_edge_before++;
     if (!FIXED_CONTRACT && (first_served < pclk_edge_after(sweep_rose, 3)
                             || first_served > pclk_edge_after(sweep_rose, 4)))
       fail($sformatf("%s: pclk edge 3 after the reset is neither the third nor the fourth after the rise", what));
@@ -331,6 +342,7 @@ module omu_tb_apb #(
       sweep_errors_taken = 0;
       sweep_raced = 0;
       sweep_raced_taken = 0;
+      sweep_edge_before = 0;
       for (int phase = 0; phase < points; phase++) begin
         automatic realtime offset = 10.0 * (real'(phase) + 0.5) / real'(points);
         for (int edge_offset = -3; edge_offset <= 8; edge_offset++) begin
@@ -346,6 +358,12 @@ module omu_tb_apb #(
       $display("reset sweep: %0d writes raised their request during the reset and ended with an error, %0d of them with effect",
                sweep_raced, sweep_raced_taken);
       if (sweep_raced == 0) fail("reset sweep: no write met the reset with its request up");
+      if (FIXED_CONTRACT) begin
+        $display("reset sweep: %0d writes set up one pclk edge before the first edge served normally",
+                 sweep_edge_before);
+        if (sweep_edge_before == 0)
+          fail("reset sweep: no write was set up one pclk edge before the first edge served normally");
+      end
     end
     sweeping = 0;
   endtask
