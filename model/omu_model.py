@@ -23,12 +23,13 @@ RESET_INSIDE_LEAD = (40, 120)  # cycles from an access's planned start to the co
 # Core reset contract of the APB unit. Under '1.0' an access that ends with apb_pslverr after a core reset
 # shorter than two pclk cycles plus two clk_core cycles may still take effect. Under 'fixed' it never does,
 # and rst_core_n must stay high for six pclk cycles between two core resets. The fixed contract keeps the
-# 1.0 rule for the first access after a reset only from two pclk cycles plus four clk_core cycles on. Cycle
-# counts are taken at 800 MHz, which needs the most clk_core cycles for a pclk time.
+# 1.0 rule for the first access after a reset only from two pclk cycles plus one clk_core cycle on, because
+# four clk_core cycles are shorter than a pclk cycle. Cycle counts are taken at 800 MHz, which needs the most
+# clk_core cycles for a pclk time.
 CONTRACTS = ('1.0', 'fixed')
 RESET_CONTRACT = '1.0'
 RESET_GAP_MIN = 48
-RESET_FOURTH_EDGE_MIN = 20
+RESET_FOURTH_EDGE_MIN = 17
 
 # APB timing (pclk cycles with apb_pready low after the setup phase). A core access set up right after
 # another one ends waits one cycle more for the core's busy level to cross, also after a calibration command.
