@@ -121,8 +121,10 @@ signoff-sources:
 
 # The model's labeling against a plain two-pass labeling, and once against a broken reference, which must fail.
 model-check:
+	@mkdir -p $(BUILD)
 	$(PYTHON) model/check_labeling.py
 	! $(PYTHON) model/check_labeling.py --break-reference > $(BUILD)/model-check-bad.log 2>&1
+	grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/model-check-bad.log
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, so that a run shows all misses. The floorplan check on the altered copy
