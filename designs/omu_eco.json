@@ -1,26 +1,26 @@
 {
   "top": "omu",
   "files": [
-    "rtl/omu.sv",
-    "rtl/omu_apb.sv",
-    "rtl/omu_apb_core.sv",
-    "rtl/omu_calib.sv",
-    "rtl/omu_centroid.sv",
-    "rtl/omu_clock_gate.sv",
-    "rtl/omu_color_buf.sv",
-    "rtl/omu_feature.sv",
-    "rtl/omu_label.sv",
-    "rtl/omu_peak_lane.sv",
-    "rtl/omu_pixel_in.sv",
-    "rtl/omu_record_out.sv",
-    "rtl/omu_registers.sv",
-    "rtl/omu_reset_sync.sv",
-    "rtl/omu_result_buf.sv",
-    "rtl/omu_rf_64x64.sv",
-    "rtl/omu_sram_2048x39.sv",
-    "rtl/omu_sram_256x256.sv",
-    "rtl/omu_sram_256x64.sv",
-    "rtl/omu_sync.sv"
+    "build/fix/rtl/omu.sv",
+    "build/fix/rtl/omu_apb.sv",
+    "build/fix/rtl/omu_apb_core.sv",
+    "build/fix/rtl/omu_calib.sv",
+    "build/fix/rtl/omu_centroid.sv",
+    "build/fix/rtl/omu_clock_gate.sv",
+    "build/fix/rtl/omu_color_buf.sv",
+    "build/fix/rtl/omu_feature.sv",
+    "build/fix/rtl/omu_label.sv",
+    "build/fix/rtl/omu_peak_lane.sv",
+    "build/fix/rtl/omu_pixel_in.sv",
+    "build/fix/rtl/omu_record_out.sv",
+    "build/fix/rtl/omu_registers.sv",
+    "build/fix/rtl/omu_reset_sync.sv",
+    "build/fix/rtl/omu_result_buf.sv",
+    "build/fix/rtl/omu_rf_64x64.sv",
+    "build/fix/rtl/omu_sram_2048x39.sv",
+    "build/fix/rtl/omu_sram_256x256.sv",
+    "build/fix/rtl/omu_sram_256x64.sv",
+    "build/fix/rtl/omu_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,11 +50,11 @@
   "bench": {
     "top": "omu_tb",
     "files": [
-      "tb/omu_tb.sv",
-      "tb/omu_tb_apb.sv",
-      "tb/omu_tb_points.sv",
-      "tb/omu_tb_records.sv",
-      "tb/omu_tb_stimulus.sv",
+      "build/fix/tb/omu_tb.sv",
+      "build/fix/tb/omu_tb_apb.sv",
+      "build/fix/tb/omu_tb_points.sv",
+      "build/fix/tb/omu_tb_records.sv",
+      "build/fix/tb/omu_tb_stimulus.sv",
       "tb/macros/fakeram7_2048x39.sv",
       "tb/macros/fakeram7_256x256.sv",
       "tb/macros/fakeram_256x64.sv",

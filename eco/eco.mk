@@ -1,9 +1,10 @@
 # TIMING ECO AT 800 MHZ
-# The rounds start from the routed base that the finish stage writes and keep their own outputs. The base is built
-# first (make finish), and its synthesis folder gives the equivalence its hints.
+# The rounds start from the routed base with the metal-only fix and keep their own outputs. The fix's synthesis
+# folder gives the equivalence its hints, and its patched RTL is the reference.
 ECO ?= build/eco
-ECO_BASE ?= $(LATE)/final
-ECO_FRONT ?= $(BUILD)
+ECO_BASE ?= $(FIX)/round/final
+ECO_FRONT ?= $(FIX)
+ECO_RTL ?= $(FIX_RTL)
 ECO_ROUNDS = round1
 ECO_FINAL = $(ECO)/$(lastword $(ECO_ROUNDS))/final
 
@@ -29,20 +30,25 @@ $(ECO)/round1/final.def: $(ECO)/round1.key
 eco: $(ECO_FINAL).def
 
 # EQUIVALENCE
-# The same job as for the base, on the last round's netlist. In the routed netlist the scan outputs are driven by
-# port buffers, whose outputs are moved to wires of their own before the port is dropped.
-eco-eq: $(ECO_FINAL).def
-	rm -rf $(ECO)/eq && mkdir -p $(ECO)/eq/ref $(ECO)/eq/net
-	$(REFERENCE) -o $(ECO)/eq/ref/omu.v --findings $(ECO)/eq/ref/findings.txt $(RTL_FILES) \
-		> $(ECO)/eq/reference.log 2>&1 || (tail -n 30 $(ECO)/eq/reference.log; exit 1)
-	$(PYTHON) eco/cut_port.py $(ECO_FINAL).v $(ECO)/eq/cut.v scan_out
-	$(PYTHON) flow/drop_port.py $(ECO)/eq/cut.v $(ECO)/eq/net/omu.v scan_out
-	cp -r $(ECO_FRONT)/synth/stages $(ECO)/eq/stages
+# Every handed-over netlist is proved against its RTL with the same job. In a routed netlist the scan outputs are
+# driven by port buffers, whose outputs are moved to wires of their own before the port is dropped. Arguments: work
+# folder, netlist, RTL files, the synthesis hints of that RTL.
+define prove
+	rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
+	$(REFERENCE) -o $(1)/ref/omu.v --findings $(1)/ref/findings.txt $(3) \
+		> $(1)/reference.log 2>&1 || (tail -n 30 $(1)/reference.log; exit 1)
+	$(PYTHON) eco/cut_port.py $(2) $(1)/cut.v scan_out
+	$(PYTHON) flow/drop_port.py $(1)/cut.v $(1)/net/omu.v scan_out
+	cp -r $(4) $(1)/stages
 	sed 's|@LIBRARIES@|[$(subst $(eval) ,$(comma) ,$(foreach library,$(TOOL_LIBRARIES) $(TOOL_MEMORIES),'$(library)'))]|' \
-		$(EQUIVALENCE_JOB) > $(ECO)/eq/job.yaml
-	cd $$(realpath $(ECO)/eq) && $(EQUIVALENCE) job.yaml > equivalence.log 2>&1 \
+		$(EQUIVALENCE_JOB) > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIVALENCE) job.yaml > equivalence.log 2>&1 \
 		|| (tail -n 40 equivalence.log; exit 1)
-	tail -n 5 $(ECO)/eq/equivalence.log
+	tail -n 5 $(1)/equivalence.log
+endef
+
+eco-eq: $(ECO_FINAL).def $(ECO_FRONT)/synth/omu.v
+	$(call prove,$(ECO)/eq,$(ECO_FINAL).v,$(ECO_RTL),$(ECO_FRONT)/synth/stages)
 
 # CHANGE COUNT
 # Each round is counted against the base, and the last one must stay within 3% of the instances and the SLVT cap.

@@ -3,14 +3,14 @@ design = "designs/omu_eco.json"
 patience = 2
 
 [files]
-synth = "build/late/synth.v"
+synth = "build/fix/synth/omu.v"
 def = "build/eco/round1/final.def"
 gds = "build/eco/round1/final.gds"
 
 # FROZEN BASE
-# The ECO changes cell sizes and thresholds only, on the routed base.
+# The ECO changes cell sizes and thresholds only, on the routed base with the metal-only fix.
 [frozen]
-start = "build/late/final.def"
+start = "build/fix/round/final.def"
 keep = ["ports", "pins", "outline", "logic", "clock_tree"]
 
 # GOALS
@@ -42,8 +42,8 @@ reason = "the reset synchronizers stay off the scan chains and have no bypass, s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request$*", "u_apb.core.acknowledge$*", "u_apb.core.busy$*", "u_apb.core.offline$*"]
-reason = "four-phase request and acknowledge levels, and the core's busy and in-reset levels, each through omu_sync"
+from = ["u_apb.request$*", "u_apb.core.acknowledge$*", "u_apb.core.busy$*", "u_apb.core.offline$*", "u_apb.core_state_sync.stage2[0]*"]
+reason = "four-phase request and acknowledge levels, the core's busy and in-reset levels, and the in-reset level as pclk sees it on its way back, each through omu_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -86,12 +86,12 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 [[extra_bench]]
 top = "omu_tb"
 files = [
-  "tb/omu_tb.sv",
-  "tb/omu_tb_apb.sv",
-  "tb/omu_tb_points.sv",
-  "tb/omu_tb_records.sv",
-  "tb/omu_tb_stimulus.sv",
-  "tb/omu_tb_checks.sv",
+  "build/fix/tb/omu_tb.sv",
+  "build/fix/tb/omu_tb_apb.sv",
+  "build/fix/tb/omu_tb_points.sv",
+  "build/fix/tb/omu_tb_records.sv",
+  "build/fix/tb/omu_tb_stimulus.sv",
+  "build/fix/tb/omu_tb_checks.sv",
   "tb/macros/fakeram7_2048x39.sv",
   "tb/macros/fakeram7_256x256.sv",
   "tb/macros/fakeram_256x64.sv",

@@ -1,0 +1,61 @@
+# METAL-ONLY FIX
+# The core-reset fix of the APB crossing, made from spare cells on the routed base. Its RTL and bench are the frozen
+# ones with the patches of this folder applied to a copy, and the copy is synthesized once more as the reference
+# netlist of the sign-off's equivalence.
+FIX ?= build/fix
+FIX_BASE ?= $(LATE)/final
+FIX_RTL = $(patsubst rtl/%,$(FIX)/rtl/%,$(RTL_FILES))
+FIX_PATCHES = eco/fix_reset.patch eco/fix_bench.patch
+
+.PHONY: fix-sources fix-synth fix fix-eq fix-signoff
+
+# SOURCES
+$(FIX)/sources.key: $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) $(FIX_PATCHES) FORCE
+	$(content_key)
+
+$(FIX)/rtl/omu.sv: $(FIX)/sources.key
+	rm -rf $(FIX)/rtl $(FIX)/tb
+	mkdir -p $(FIX)/rtl $(FIX)/tb
+	cp rtl/*.sv $(FIX)/rtl/
+	cp -r tb/. $(FIX)/tb/
+	patch -s -d $(FIX) -p1 < eco/fix_reset.patch
+	patch -s -d $(FIX) -p1 < eco/fix_bench.patch
+	touch $@
+
+fix-sources: $(FIX)/rtl/omu.sv
+
+# SYNTHESIS
+$(FIX)/synth.key: $(FIX)/sources.key constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_key)
+
+$(FIX)/synth/omu.v: $(FIX)/synth.key $(FIX)/rtl/omu.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(FIX_RTL) > $(FIX)/synth/files.f
+	$(SYNTHESIZE) $(FIX)/synth constraints/func.sdc $(FIX)/synth/files.f > $(FIX)/synth/synth.log 2>&1 \
+		|| (tail -n 30 $(FIX)/synth/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]' $(FIX)/synth/synth.log
+
+fix-synth: $(FIX)/synth/omu.v
+
+# ROUND
+$(FIX)/round.key: $(FIX_BASE).def $(FIX_BASE).odb $(FIX_BASE).spef $(LATE_COMMON) eco/fix.tcl flow/stream.py FORCE
+	$(content_key)
+
+$(FIX)/round/final.def: $(FIX)/round.key
+	@mkdir -p $(@D)
+	OMU_BUILD=$(FIX)/round FIX_START=$(FIX_BASE).odb FIX_SPEF=$(FIX_BASE).spef FIX_SDC=constraints/func.sdc \
+		$(LAYOUT) eco/fix.tcl > $(FIX)/round/round.log 2>&1 || (tail -n 30 $(FIX)/round/round.log; exit 1)
+	$(PYTHON) flow/check_log.py $(FIX)/round/round.log
+	grep '^FIX' $(FIX)/round/round.log
+
+$(FIX)/round/final.odb $(FIX)/round/final.spef $(FIX)/round/final.v: $(FIX)/round/final.def ;
+
+fix: $(FIX)/round/final.def
+
+# EQUIVALENCE AND SIGN-OFF
+fix-eq: $(FIX)/round/final.def $(FIX)/synth/omu.v
+	$(call prove,$(FIX)/eq,$(FIX)/round/final.v,$(FIX_RTL),$(FIX)/synth/stages)
+
+fix-signoff: $(FIX)/round/final.def $(FIX)/synth/omu.v
+	$(MAKE) fix-eq
+	$(SIGNOFF) run signoff/omu_fix.toml --out build/signoff/omu_fix $(SIGNOFF_FLAGS)
