@@ -1,6 +1,6 @@
 # PROJECT CHECKS
-# These read what the flow has built and rebuild none of it. Each NAME-bad target runs its check on a deliberately
-# altered input and succeeds only when the check fails with a miss of its own.
+# These read the RTL or what the flow has built, and rebuild none of the flow. Each NAME-bad target runs its check
+# on a deliberately altered input and succeeds only when the check fails with a miss of its own.
 CHECKS_BUILD ?= build/checks
 TIMER ?= openroad -no_init -threads $(CHECK_THREADS) -exit
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -13,11 +13,11 @@ CLOCK_TREE_DEF ?= $(BUILD)/cts.def
 DROP_DEF ?= $(BUILD)/detail.def
 
 .PHONY: checks checks-bad scan_shift scan_shift-bad four_state four_state-bad vt_share vt_share-bad \
-	clock_tree clock_tree-bad drop_estimate drop_estimate-bad
+	clock_tree clock_tree-bad drop_estimate drop_estimate-bad crossing-fixed crossing-bad
 
-checks: scan_shift four_state vt_share clock_tree drop_estimate
+checks: scan_shift four_state vt_share clock_tree drop_estimate crossing-fixed
 
-checks-bad: scan_shift-bad four_state-bad vt_share-bad clock_tree-bad drop_estimate-bad
+checks-bad: scan_shift-bad four_state-bad vt_share-bad clock_tree-bad drop_estimate-bad crossing-bad
 
 # CELL MODELS
 $(CHECKS_BUILD)/cells.v: checks/cell_models.py
@@ -97,3 +97,42 @@ drop_estimate-bad:
 	grep -v ' M9 ' $(DROP_DEF) > $(CHECKS_BUILD)/drop_bad.def
 	! $(DROP_ESTIMATE) --def $(CHECKS_BUILD)/drop_bad.def --out $(CHECKS_BUILD)/drop_bad > $(CHECKS_BUILD)/drop_bad.log 2>&1
 	grep -E '^DROP FAIL no bumps' $(CHECKS_BUILD)/drop_bad.log
+
+# APB CROSSING AT CORE RESETS
+# Random core resets against back-to-back accesses, through a synchronizer model that delays each input change by up
+# to the skew and takes a change inside the metastability window either way. The skew is one clk_core period less
+# the 200 ps window, at each of the two core clocks. The fixed RTL is the frozen one with the reset patch applied.
+CROSSING_PATCH ?= eco/fix_reset.patch
+CROSSING_RTL = $(CHECKS_BUILD)/crossing/rtl
+CROSSING_DESIGN = omu_apb omu_apb_core omu_registers omu_reset_sync omu_clock_gate
+CROSSING = $(PYTHON) checks/crossing_reset.py --simulate "$(SIMULATE_CHECK) crossing_tb" \
+	--bench checks/crossing_tb.sv --core-period 1298.7 --core-period 1250 --window 200 --resets 5000
+
+$(CROSSING_RTL)/omu_apb_core.sv: $(RTL_FILES) $(CROSSING_PATCH)
+	rm -rf $(CROSSING_RTL) && mkdir -p $(CROSSING_RTL)
+	cp rtl/*.sv $(CROSSING_RTL)/
+	patch -s -d $(CHECKS_BUILD)/crossing -p1 < $(CROSSING_PATCH)
+
+crossing-fixed: $(CHECKS_BUILD)/cells.v $(CROSSING_RTL)/omu_apb_core.sv
+	$(CROSSING) --seeds 32 --out $(CHECKS_BUILD)/crossing/fixed \
+		--design $(CHECKS_BUILD)/cells.v $(patsubst %,$(CROSSING_RTL)/%.sv,$(CROSSING_DESIGN))
+
+# Must fail twice: on the frozen RTL, whose offline level can fall before a request raised under it reaches the core,
+# and on the fixed RTL with the acknowledgement cut back to two stages, which only the model's skew and
+# metastability break.
+CROSSING_TWO = $(CHECKS_BUILD)/crossing/two_stage
+
+crossing-bad: $(CHECKS_BUILD)/cells.v $(CROSSING_RTL)/omu_apb_core.sv
+	rm -rf $(CROSSING_TWO) && mkdir -p $(CROSSING_TWO)
+	sed 's/STAGES(3)/STAGES(2)/' $(CROSSING_RTL)/omu_apb_core.sv > $(CROSSING_TWO)/omu_apb_core.sv
+	grep -q 'STAGES(2)' $(CROSSING_TWO)/omu_apb_core.sv
+	! $(CROSSING) --seeds 8 --out $(CHECKS_BUILD)/crossing/bad \
+		--design $(CHECKS_BUILD)/cells.v $(patsubst %,rtl/%.sv,$(CROSSING_DESIGN)) \
+		> $(CHECKS_BUILD)/crossing/bad.log 2>&1
+	grep -m 3 -E '^CROSSING MISS .* took effect' $(CHECKS_BUILD)/crossing/bad.log
+	grep -E '^CROSSING FAIL error with effect [1-9]' $(CHECKS_BUILD)/crossing/bad.log
+	! $(CROSSING) --seeds 8 --out $(CROSSING_TWO)/runs --design $(CHECKS_BUILD)/cells.v \
+		$(filter-out %/omu_apb_core.sv,$(patsubst %,$(CROSSING_RTL)/%.sv,$(CROSSING_DESIGN))) \
+		$(CROSSING_TWO)/omu_apb_core.sv > $(CROSSING_TWO)/runs.log 2>&1
+	grep -m 3 -E '^CROSSING MISS .* took effect' $(CROSSING_TWO)/runs.log
+	grep -E '^CROSSING FAIL error with effect [1-9]' $(CROSSING_TWO)/runs.log
