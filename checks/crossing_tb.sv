@@ -1,6 +1,9 @@
 // Random core resets against APB accesses, across synchronizers that skew and resolve either way.
 `timescale 1ps/1fs
 
+// A draw from 0 to range - 1 out of one process's own stream
+`define DRAW(state, range) ((range) <= 1 ? 0 : int'({$random(state)} % (range)))
+
 module crossing_tb;
 
   // SETTINGS
@@ -28,10 +31,6 @@ module crossing_tb;
   int    master_state;
   int    engine_state;
 
-  function automatic int draw(inout int state, input int range);
-    return range <= 1 ? 0 : int'({$random(state)} % range);
-  endfunction
-
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("resets=%d", resets));
@@ -43,7 +42,7 @@ module crossing_tb;
     apb_reset_state = seed * 11 + 3;
     master_state = seed * 13 + 4;
     engine_state = seed * 17 + 5;
-    apb_period = APB_PERIOD + real'(draw(clock_state, 2 * APB_DRIFT + 1) - APB_DRIFT);
+    apb_period = APB_PERIOD + real'(`DRAW(clock_state, 2 * APB_DRIFT + 1) - APB_DRIFT);
     $timeformat(-12, 3, "", 0);
     events = $fopen(events_name, "w");
     if (events == 0) begin
@@ -59,7 +58,7 @@ module crossing_tb;
 
   initial begin
     #1;
-    #(real'(draw(clock_state, int'(core_period))));
+    #(real'(`DRAW(clock_state, int'(core_period))));
     forever begin
       clk_core = 1'b1;
       #(core_period / 2.0);
@@ -70,7 +69,7 @@ module crossing_tb;
 
   initial begin
     #1;
-    #(real'(draw(apb_phase_state, int'(APB_PERIOD))));
+    #(real'(`DRAW(apb_phase_state, int'(APB_PERIOD))));
     forever begin
       pclk = 1'b1;
       #(apb_period / 2.0);
@@ -157,30 +156,30 @@ module crossing_tb;
     int  pick;
 
     #1;
-    #(5.0 * APB_PERIOD + real'(draw(reset_state, 10000)));
+    #(5.0 * APB_PERIOD + real'(`DRAW(reset_state, 10000)));
     rst_core_n = 1'b1;
     #(20.0 * APB_PERIOD);
     for (int index = 0; index < resets; index++) begin
-      pick = draw(reset_state, 100);
+      pick = `DRAW(reset_state, 100);
       gap = SPACING_CYCLES * apb_period + 1.0;
       if (pick < 50)
-        gap += real'(draw(reset_state, int'(2.0 * apb_period)));
+        gap += real'(`DRAW(reset_state, int'(2.0 * apb_period)));
       else if (pick < 80)
-        gap += real'(draw(reset_state, int'(6.0 * apb_period)));
+        gap += real'(`DRAW(reset_state, int'(6.0 * apb_period)));
       else
-        gap += real'(draw(reset_state, int'(30.0 * apb_period)));
+        gap += real'(`DRAW(reset_state, int'(30.0 * apb_period)));
       #(gap);
       rst_core_n = 1'b0;
       $fdisplay(events, "RF %0t", $realtime);
 
-      pick = draw(reset_state, 100);
+      pick = `DRAW(reset_state, 100);
       low = RESET_CYCLES * core_period + 1.0;
       if (pick < 60)
-        low += real'(draw(reset_state, int'(2.0 * core_period)));
+        low += real'(`DRAW(reset_state, int'(2.0 * core_period)));
       else if (pick < 90)
-        low += real'(draw(reset_state, int'(3.0 * apb_period)));
+        low += real'(`DRAW(reset_state, int'(3.0 * apb_period)));
       else
-        low += real'(draw(reset_state, int'(12.0 * apb_period)));
+        low += real'(`DRAW(reset_state, int'(12.0 * apb_period)));
       #(low);
       rst_core_n = 1'b1;
       $fdisplay(events, "RR %0t", $realtime);
@@ -196,11 +195,11 @@ module crossing_tb;
     #(4.0 * APB_PERIOD);
     presetn = 1'b1;
     forever begin
-      #(real'(100 + draw(apb_reset_state, 400)) * APB_PERIOD + real'(draw(apb_reset_state, 10000)));
+      #(real'(100 + `DRAW(apb_reset_state, 400)) * APB_PERIOD + real'(`DRAW(apb_reset_state, 10000)));
       if (resets_done) break;
       presetn = 1'b0;
       $fdisplay(events, "PF %0t", $realtime);
-      #(real'(RESET_CYCLES + draw(apb_reset_state, 3)) * apb_period + 1.0);
+      #(real'(RESET_CYCLES + `DRAW(apb_reset_state, 3)) * apb_period + 1.0);
       presetn = 1'b1;
     end
   end
@@ -219,7 +218,7 @@ module crossing_tb;
     logic [31:0] data;
     logic        write;
 
-    pick = draw(master_state, 100);
+    pick = `DRAW(master_state, 100);
     data = $random(master_state);
     if (pick < 25) begin write = 1'b1; word = 10'd2; end
     else if (pick < 40) begin write = 1'b0; word = 10'd2; end
@@ -260,7 +259,7 @@ module crossing_tb;
       idle_cycles = 2;
       stalled = 0;
     end else if (ended) begin
-      idle_cycles = draw(master_state, 100) < 70 ? 0 : draw(master_state, 4);
+      idle_cycles = `DRAW(master_state, 100) < 70 ? 0 : `DRAW(master_state, 4);
       if (idle_cycles == 0) setup_next();
       else go_idle();
     end else if (active && !apb_penable) begin
@@ -338,8 +337,8 @@ module crossing_tb;
       end
     end else if (cal_cmd_valid) begin
       if (engine_wait < 0)
-        engine_wait = draw(engine_state, 4) == 0 ? draw(engine_state, 8 * POINT_WINDOW_CYCLES)
-                                                 : draw(engine_state, POINT_WINDOW_CYCLES);
+        engine_wait = `DRAW(engine_state, 4) == 0 ? `DRAW(engine_state, 8 * POINT_WINDOW_CYCLES)
+                                                 : `DRAW(engine_state, POINT_WINDOW_CYCLES);
       if (engine_wait == 0) begin
         engine_wait = -1;
         if (cal_cmd_op != 2'd2) $fdisplay(events, "T %0d %0t", core_access, $realtime);
