@@ -69,3 +69,61 @@ Second review
                             request with cleared address and data reaches the core     they drive synchronous resets or clock-    ``reset_apb``
                                                                                        gate enables
    == ===================== ========================================================== ========================================== =========================
+
+Review for release 1.1
+----------------------
+
+The spare-cell plan and the fix of the core reset were each read by a reviewer who had no part in them, with
+the layout of the current build and, for the fix, a simulation of the crossing with synchronizer delay and
+metastability.
+
+.. table::
+
+   == ===================== ========================================================== ========================================== =========================
+   id severity              failing case                                               fix                                        covered by
+   == ===================== ========================================================== ========================================== =========================
+   S7 high                  After the shortest core reset (three clk_core cycles, 3.9  The core keeps offline until pclk's         ``reset_core`` (shortest
+                            ns at 770 MHz) offline is a pulse of three clk_core        synchronized view of it has come back      core reset, both
+                            cycles. pclk raises a request at edge p just as its first  through a three-stage synchronizer and no  contracts);
+                            stage catches the pulse, the core drops offline before     request is up                              ``crossing-fixed`` and
+                            the request reaches it and performs the write, and pclk                                               ``crossing-bad``
+                            ends the access with ``apb_pslverr``. The simulated 1.0
+                            design did this 449 times in 8,000 resets
+   S8 medium                Release 1.0 has no spare cells, so the fix of S7, two      Clusters of 18 spare cells with ties of    floorplan and scan check
+                            flip-flops and two gates, would have needed a new          their own, within 35 um of all logic and   (spares by cluster)
+                            placement and a full mask set                              denser over the risk units
+   == ===================== ========================================================== ========================================== =========================
+
+Findings against the first version of the fix, and how each was settled:
+
+- High: pclk can raise a request at the edge A2 at which its view of offline rises. With a two-stage
+  acknowledgement, skew between the two crossings or a late resolving request synchronizer let the
+  acknowledgement arrive first (5 to 514 misses in 8,000 resets, by skew). Settled: the acknowledgement
+  takes three stages, which held with skew up to 1.25 ns, and the fix round checks that the two crossings
+  differ by less than half the 800 MHz period. Rule 2 of "Resets" counts clk_core edge 4 after A2.
+- Low: rule 2 counted only a request from before the reset; a request up at A2 holds the core back as
+  well. Settled in the wording.
+- The six-pclk spacing between core resets is needed (an older acknowledgement released the next reset at
+  20 to 45.6 ns) and, by the review's argument, sufficient (worst case about 48.7 ns). A spacing-free
+  variant, a counter that holds offline for 24 clk_core cycles after every reset, costs about five flops and
+  twelve gates and assumes pclk at 100 MHz or faster; it was not chosen, because the spare clusters give two
+  plain flops each and resets in the SoC come microseconds apart. Nothing on the chip checks the spacing.
+- No deadlock, no access ended normally without effect, no read data mismatch in the simulation.
+
+Findings against the first version of the spare-cell plan, and how each was settled:
+
+- The floorplan check failed on the routed layout, at 36.5 um from port buffers that repair adds after the
+  spares go in. Settled: pins count as logic for the reach, and clusters are placed to 33 um against the
+  check's 35 um.
+- A used spare made the check fail. Settled: a spare counts as used once an input leaves its tie net or an
+  output drives a load; a used spare must drive a load, a used scan flop must be on a chain, and chains are
+  traced through used spare scan flops.
+- The rule "nearest leaf" would have clocked the fix's synchronizer from a leaf behind a register bank's
+  clock gate (34 of 48 clusters have a gated leaf nearest). Settled: a spare takes the leaf of the registers
+  it works with, ungated for a synchronizer; the fix uses the request synchronizer's leaf.
+- The label risk group's second cluster fell between the redirect table and the flags, near six of the
+  2,486 label registers. Settled: groups of two are split by k-means.
+- Could improve, and not taken: the two plain flops of every cluster are of use mainly near crossings and
+  reset synchronizers; the spare ties' fanout warnings of the repair tool hide any warning about the
+  design's own ties; the reach is given in microns, not in delay (about 31 ps one way for 35 um at the slow
+  corner by the review's estimate).

@@ -136,9 +136,18 @@ Requests that meet
    framing error in rows 0 to 30               all points of the profile are zeroed
    framing error in row 31 at cycle E          points leaving from E + 4 on are zeroed
    colour pixel after t0 or beyond pixel 2,047 dropped and counted
-   APB access while the core is in reset       ends at once with ``apb_pslverr``
-   first access after a core reset             served normally from the fourth pclk edge after
+   APB access while the core is in reset       ends with ``apb_pslverr`` and takes no effect;
+                                               one set up in the two pclk cycles after the
+                                               core takes in the reset waits until the third
+   first access after a core reset             served normally from the later of the fifth
+                                               pclk edge after clk_core edge 3 after
+                                               ``rst_core_n`` falls (sixth after an access
+                                               cut short) and the fourth pclk edge after
                                                ``rst_core_n`` rises (770 or 800 MHz)
+   access that ends with ``apb_pslverr`` at a  no effect, but a calibration entry already
+   core reset                                  written stays
+   two core resets                             ``rst_core_n`` high for at least six pclk
+                                               cycles between them
    calibration command waiting at a core reset dropped: ``apb_pslverr``, the entry unchanged
    register access in flight at a core reset   normal end with the value from before the reset
                                                if pclk sampled the acknowledge before the
@@ -147,3 +156,8 @@ Requests that meet
                                                accesses wait until the core is idle
    ``STATUS`` event and clear in one cycle     the bit stays set
    =========================================== ============================================
+
+The table gives the hand-off databases, which carry the metal-only fix of the core reset. In the base
+database the first access after a core reset is served normally from the fourth pclk edge after
+``rst_core_n`` rises, and after a core reset shorter than two pclk cycles plus three clk_core cycles an
+access that ends with ``apb_pslverr`` may have taken effect (specification, "Resets").

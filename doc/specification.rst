@@ -287,14 +287,38 @@ A core reset alone clears all core state: profiles in flight are dropped, ``pt_v
 the first profile after the reset, the configuration and status return to their reset values and the
 profile count restarts at 0. The calibration table and colour lines keep their contents.
 
-APB accesses to core registers and tables end at once with ``apb_pslverr`` while the core is in reset.
-Counting the first pclk edge after clk_core edge 3 after ``rst_core_n`` rises as pclk edge 1, an
-access whose setup phase is sampled at pclk edge 3 or later is served normally. With clk_core at 770 or
-800 MHz and pclk at 100 MHz, pclk edge 3 is the third or fourth pclk edge after ``rst_core_n`` rises,
-so an access sampled at the fourth or later is served normally, and one sampled at the third may still
-end with ``apb_pslverr``. The core side keeps showing the reset until the pclk side has ended an access
-that the reset cut short, so an access whose setup phase follows that one with no idle pclk cycle also
-ends with ``apb_pslverr``.
+APB accesses to core registers and tables end with ``apb_pslverr`` while the core is in reset, and an
+access that ends with ``apb_pslverr`` never takes effect, however short the core reset. The one exception is
+a calibration command whose entry the core had already written when the reset reached it, as described
+below. Counting from clk_core edge 3 after ``rst_core_n`` falls, the first pclk edge after it is pclk edge
+A1, the next A2, and so on. The core keeps showing the reset until the first clk_core edge that is at or
+after each of these:
+
+- clk_core edge 3 after ``rst_core_n`` rises,
+- clk_core edge 4 after pclk edge A2, because the core waits until pclk has seen the reset,
+- where a request was up at pclk edge A2 or raised before it, clk_core edge 3 after the pclk edge that
+  dropped it.
+
+Counting the first pclk edge after that clk_core edge as pclk edge 1, an access whose setup phase is sampled
+at pclk edge 3 or later is served normally, and one sampled at pclk edge 2 ends with ``apb_pslverr``. With
+clk_core at 770 or 800 MHz and pclk at 100 MHz, four clk_core cycles are shorter than a pclk cycle, so
+clk_core edge 4 after A2 always comes before A3. The first access served normally is then the one sampled at
+A5, or at A6 where the reset cut short an access whose request was up at A2, and never one sampled before
+the third or fourth pclk edge after ``rst_core_n`` rises. An access sampled at A1 or A2 raises its request
+and ends with ``apb_pslverr`` at A3. Once ``rst_core_n`` stays low for two pclk cycles plus one clk_core
+cycle, the rise alone decides. The core side keeps showing the reset until the pclk side has ended an access
+that the reset cut short, so an access whose setup phase follows that one with no idle pclk cycle also ends
+with ``apb_pslverr``.
+
+Between two core resets ``rst_core_n`` must stay high for at least six pclk cycles. Otherwise the
+acknowledgement of the earlier reset can still be up in clk_core when the next one ends, and release it
+before pclk has seen it.
+
+The pclk side can raise a request at the very edge at which its own view of the reset rises. Both levels
+cross into clk_core through synchronizers of their own, so the acknowledgement passes three stages and the
+request two, which keeps the acknowledgement from arriving first while the two crossings differ by less than
+a clk_core period. The round that makes the fix checks that they differ by less than half the 800 MHz
+period.
 
 A core access in flight when ``rst_core_n`` falls ends as follows, with edge 3 counted from the fall:
 
@@ -308,10 +332,17 @@ A core access in flight when ``rst_core_n`` falls ends as follows, with edge 3 c
   reads 0. With clk_core at 770 or 800 MHz and pclk at 100 MHz, the access ends normally exactly when
   edge 3 comes after the first pclk edge that follows the one that samples its setup phase. A write that
   ends normally took effect before the reset, which then returns the register to its reset value.
-- After a core reset shorter than two pclk cycles plus two clk_core cycles, an access whose request
-  reaches the core just as the core leaves reset can be performed, although the pclk side has seen the
-  reset and ends it with ``apb_pslverr``. After a longer reset, an access that ends with
-  ``apb_pslverr`` has changed nothing but a table entry written as above.
+- An access that ends with ``apb_pslverr`` has changed nothing but a table entry written as above. A
+  retry of such a command writes the same entry again once software has set ``CAL_INDEX`` and the entry
+  registers again, which the reset cleared.
+
+The base database keeps the crossing of RTL freeze (commit ``4fc72ab`` with ``af857ea``), in which the core
+stops showing the reset at clk_core edge 3 after ``rst_core_n`` rises once no request is up, without waiting
+for pclk. After a core reset shorter than two pclk cycles plus three clk_core cycles an access whose request
+reaches the core just as it leaves reset can then be performed although the pclk side has seen the reset
+and ends it with ``apb_pslverr``, and the first access served normally is the one sampled at pclk edge 3
+counted from clk_core edge 3 after the rise. The metal-only fix of the hand-off databases replaces it with
+the rules above (section "Spare cells", run record of the fix).
 
 An APB reset alone leaves the core running on its last configuration. An access that the core had
 taken but not performed when ``presetn`` fell may or may not take effect. After ``presetn`` rises the
@@ -388,3 +419,74 @@ vertical edge and face a logic channel. Signal wires use M2 to M7, and M1 only r
 because the library's abstract does not show the contacts under those pins. The grid has M1 and M2 rails,
 M5 and M6 straps, and M7 to M9 straps with M8 and M9 as the top grid, fed from bumps at a 50 um pitch on
 each rail.
+
+Spare cells
+-----------
+
+The layout carries spare cells so that a late fix can be made in the metal layers alone. They are placed in
+clusters of 18 cells each, after global placement, and every cluster holds the same mix. The mix follows what
+small fixes need: inverting or buffering a signal, gating it with another, a two-input mux, a hold delay,
+and a synchronized or retimed bit. Synthesis builds most of the logic from non-inverting AND-OR and OR-AND
+cells (AO32 alone about 11,000 times, then OR2, OA22 and AND2), but a fix of a few gates is made more easily
+from inverting two-level cells, which give any of those functions with an inverter, so the mix carries
+those.
+
+.. table:: Mix of one cluster
+
+   ============ ===== ==================================================================================
+   cell         count use
+   ============ ===== ==================================================================================
+   INVx2        2     inversion, one stage of a hold or slew fix
+   BUFx2        1     buffering, hold delay
+   NAND2x1      2     two-input gating, with an inverter AND2
+   NOR2x1       2     two-input gating, with an inverter OR2
+   AOI21x1      1     AND-OR with inversion
+   OAI21x1      1     OR-AND with inversion
+   AOI22x1      1     two AND terms ORed, inverted
+   OAI22x1      1     two OR terms ANDed, inverted
+   AO22x1       1     with one inverter for the select, the two-input mux, which the library lacks
+   XOR2x1       1     comparison, parity, toggling; with an inverter XNOR2
+   DFFHQNx1     2     synchronizer stages, which stay off the scan chains
+   SDFHx1       1     a scan flip-flop for any other state
+   TIELOx1      2     hold the cluster's inputs low
+   ============ ===== ==================================================================================
+
+All spares are LVT, like the flip-flops and the clock buffers. A cluster's 39 inputs are tied low through its own two tie cells, 20 and 19 inputs
+each, and every output stays open. The library gives the tie cell no capacitance limit, and a cluster's
+tie nets are a few microns long. The gates and the tie cells are dont_touch, so that repair neither sizes
+nor removes them. The flip-flops are not, because the clock tree builder stops at a dont_touch flip-flop.
+
+Clusters are found by query on the globally placed design, with no coordinates written into the scripts:
+
+- The core is cut into square bins of 42 um, and every bin with at least 150 logic cells gets a cluster at
+  the centroid of its logic, so that a fix finds a cluster about as far away as its own logic spreads.
+- The risks of the requirements get clusters of their own, at the centroids of their registers: two for
+  the label decision loop and its equivalence writes (``u_label``), two for the feature table's record
+  combine (the ``u_feature`` pipeline stages and entry registers), one for each lane's state-bank
+  read-modify-write (``g_lane[k].u_peak_lane``) and two for the APB unit and register block (``u_apb``).
+  A group of two is split by k-means, so that registers in two places get a cluster each.
+- Logic and pins (where the port buffers will stand) that are still more than 33 um from a cluster center
+  get a cluster at the centroid of the logic within 16.5 um of the farthest one, until all are within
+  33 um.
+- A center in a narrow channel beside a memory has room for the gates but not always for the flops, so a
+  center within 10 um of a memory, or with a register within 12 um, moves to the nearest register.
+
+On the frozen RTL this gives 53 clusters (34 by bin, 10 over risks, 9 for reach) and 954 cells, 1.4% of the
+67,549 logic cells at global placement and about 1.2% of the standard cells of the routed base. The routed
+base must have every logic cell within 35 um of a cluster center and every spare within 15 um of its
+cluster's planned center. The flow's floorplan and scan check counts the spares of each cluster on the
+final layout, checks the clusters of each risk group against the settings, that every input of an unused
+spare is tied by its own cluster and every output is open, that a used spare drives a load and a used scan
+flop is on a chain, and measures the farthest logic cell again. It fails when a cluster is missing or
+short, as it did on an altered copy with one cluster short of a cell and another removed.
+
+Spare flip-flops hold their clock pin, data input and, for the scan flop, scan input and scan enable on the
+cluster's tie-low net, so they never change state and the clock tree does not see them. A fix clocks a spare
+flip-flop from the leaf net that clocks the registers it works with, which adds one sink to that leaf
+buffer. A synchronizer stage takes a leaf that no clock gate controls, such as the leaf of the synchronizer
+beside it. A DFFHQNx1 spare may only serve as a synchronizer stage, since this specification keeps
+synchronizers off the chains. A used SDFHx1 spare joins the nearest chain of its domain in metal: the link
+from one chain flop's QN to the next one's SI is cut and routed through the spare's SI and QN, and its scan
+enable moves to the ``scan_en`` net. The chain then grows by one flop and one inversion, which the test
+program's chain description must follow; the scan shift check traces chains from the netlist. Unused spares
+stay off the chains, and the shift check names any spare scan flop that is clocked but on no chain.

@@ -21,7 +21,7 @@ RESET_ACCESS_END = 60      # an access that a core reset ends with an error is o
 RESET_INSIDE_LEAD = (40, 120)  # cycles from an access's planned start to the core reset it meets
 
 # Core reset contract of the APB unit. Under '1.0' an access that ends with apb_pslverr after a core reset
-# shorter than two pclk cycles plus two clk_core cycles may still take effect. Under 'fixed' it never does,
+# shorter than two pclk cycles plus three clk_core cycles may still take effect. Under 'fixed' it never does,
 # and rst_core_n must stay high for six pclk cycles between two core resets. The fixed contract keeps the
 # 1.0 rule for the first access after a reset only from two pclk cycles plus one clk_core cycle on, because
 # four clk_core cycles are shorter than a pclk cycle. Cycle counts are taken at 800 MHz, which needs the most
