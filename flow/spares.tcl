@@ -197,7 +197,9 @@ foreach center $centers {
         if {$master eq "NULL"} { error "SPARES no master $name" }
         set inst [odb::dbInst_create $block $master ${prefix}_$kind]
         if {[string match TIE* $name]} {
-            set net [odb::dbNet_create $block ${prefix}_$kind]
+            # The net must not share the tie cell's name: the parasitics file joins names and node numbers with
+            # the same colon as instances and pins, and a timer then takes the net's nodes for the cell's pins.
+            set net [odb::dbNet_create $block ${prefix}_${kind}_low]
             [$inst findITerm L] connect $net
             lappend ties $net
         }
