@@ -72,7 +72,9 @@ took 1.64% (11.4 mV) on its worst rail, and 1.68% (11.8 mV) in the ECO's (run re
 1.25 ns"). Both are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
 block's, so the SoC must keep its share within what remains of the chip's budget after the block's 3%.
 
-The macros' power is not in their views, so the analysis adds the specification's estimates:
+The memories' power in the sign-off has two parts. Their Liberty views carry some internal power of their
+own, which the analysis takes at the workload's activity, and the configuration adds the specification's
+estimate for each instance on top:
 
 .. table::
 
@@ -85,8 +87,11 @@ The macros' power is not in their views, so the analysis adds the specification'
    fakeregfile_64x64  1     1.0 mW     1.0 mW
    ================== ===== ========== ===========
 
-These 47 mW are estimates, and so is every power and drop figure that rests on them. The drops above and
-the block's 108.4 mW (base) and 110.6 mW (ECO) at TT in the same runs are therefore estimates.
+In the base's sign-off the memories came to @MACRO_MW@ mW, so @VIEW_MW@ mW from their views and the 47 mW
+above. The views are the platform's stand-ins, not characterized memories, and the 47 mW are estimates, so
+both parts are estimates. Because the two parts may describe the same power twice, the memories' share, the
+block's total (@BASE_MW@ mW for the base, @FIX_MW@ mW with the fix and @ECO_MW@ mW after the 800 MHz round, all
+at TT) and the drops above, which the same currents drive, most likely err high.
 
 Test
 ----
@@ -99,18 +104,20 @@ the clock while ``scan_en`` is 1.
 Views
 -----
 
-``make views`` writes the views of both layouts, the base's into ``build/late/views`` and the ECO's into
-``build/eco/views`` (``LATE`` and ``ECO`` on the command line move them). ``make views-base`` and
-``make views-eco`` build one set alone. The views are taken from the routed databases as they stand and
-never rebuild them. A set is written again when the content of its database, its constraints or the view
-script changes. Each Liberty view is written in a session of its own, one make job per corner, because a
-session with several corners loaded gives the fast view the slow corner's clock-to-output and so hides hold
-misses at the top. The SDC of each mode and the LEF come from sessions of their own at SS.
+``make views`` writes the views of both hand-off layouts: the base with the metal-only fix, signed off at
+770 MHz, into ``build/fix/views``, and the 800 MHz round on it into ``build/eco/views`` (``FIX`` and ``ECO``
+on the command line move them). ``make views-fix`` and ``make views-eco`` build one set alone. The base
+without the fix is an intermediate database and gets no views. The views are taken from the routed
+databases as they stand and never rebuild them. A set is written again when the content of its database,
+its constraints or the view script changes. Each Liberty view is written in a session of its own, one make
+job per corner, because a session with several corners loaded gives the fast view the slow corner's
+clock-to-output and so hides hold misses at the top. The SDC of each mode and the LEF come from sessions of
+their own at SS.
 
-The ECO's files carry the name ``omu_eco`` in place of ``omu`` (``omu_eco_SS.lib`` with the library
+The 800 MHz files carry the name ``omu_eco`` in place of ``omu`` (``omu_eco_SS.lib`` with the library
 ``omu_eco_SS``, and so on), so that both sets can be read side by side. The cell is ``omu`` in both.
 
-.. table:: Views of one layout (base names)
+.. table:: Views of one layout (names of the 770 MHz set)
 
    ================== ===================== ================ ============================= ==========================
    file               built from            corner           use                           not for
@@ -128,8 +135,8 @@ The ECO's files carry the name ``omu_eco`` in place of ``omu`` (``omu_eco_SS.lib
    ``omu.v``          routed netlist        none             gate simulation, equivalence, LVS (no physical cells
                                                              flat timing with the SPEF     or supply pins)
    ``omu.spef``       extraction of the     one set of       flat timing of the block at   corner-true wire delays
-                      finish stage or the   rules, used at   the top (``read_spef -path``)
-                      ECO round             every corner
+                      fix round or the      rules, used at   the top (``read_spef -path``)
+                      800 MHz round         every corner
    ``omu_func.sdc``   functional            SS libraries     timing the block alone, and   top-level constraints as
                       constraints, as read                   the block's exceptions in     they stand
                       on the routed                          flat timing
@@ -138,8 +145,8 @@ The ECO's files carry the name ``omu_eco`` in place of ``omu`` (``omu_eco_SS.lib
                       as above
    ``omu.def``        routed database       none             flat physical checks and      a stand-in for the GDS
                                                              pictures
-   ``omu.gds``        GDS of the finish     none             the chip's GDS merge and      mask data of the memories
-                      stage or the ECO                       DRC
+   ``omu.gds``        GDS of the fix round  none             the chip's GDS merge and      mask data of the memories
+                      or the 800 MHz                         DRC
                       round
    ================== ===================== ================ ============================= ==========================
 

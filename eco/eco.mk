@@ -1,9 +1,9 @@
 # TIMING ECO AT 800 MHZ
-# The rounds start from the routed base with the metal-only fix and keep their own outputs. The fix's synthesis
-# folder gives the equivalence its hints, and its patched RTL is the reference.
+# The rounds start from the routed base with the metal-only fix and keep their own outputs. The base's synthesis
+# folder gives the equivalence its hints, and the fix's patched RTL is the reference.
 ECO ?= build/eco
 ECO_BASE ?= $(FIX)/round/final
-ECO_FRONT ?= $(FIX)
+ECO_FRONT ?= $(BUILD)
 ECO_RTL ?= $(FIX_RTL)
 ECO_ROUNDS = round1
 ECO_FINAL = $(ECO)/$(lastword $(ECO_ROUNDS))/final
@@ -31,14 +31,16 @@ eco: $(ECO_FINAL).def
 
 # EQUIVALENCE
 # Every handed-over netlist is proved against its RTL with the same job. In a routed netlist the scan outputs are
-# driven by port buffers, whose outputs are moved to wires of their own before the port is dropped. Arguments: work
-# folder, netlist, RTL files, the synthesis hints of that RTL.
+# driven by port buffers, whose outputs are moved to wires of their own before the port is dropped, and the spares
+# that no fix used, which drive nothing, are left out. Arguments: work folder, netlist, RTL files, the synthesis
+# hints, and the list of used spare flops with the RTL registers that they stand for (none for the base).
 define prove
 	rm -rf $(1) && mkdir -p $(1)/ref $(1)/net
 	$(REFERENCE) -o $(1)/ref/omu.v --findings $(1)/ref/findings.txt $(3) \
 		> $(1)/reference.log 2>&1 || (tail -n 30 $(1)/reference.log; exit 1)
 	$(PYTHON) eco/cut_port.py $(2) $(1)/cut.v scan_out
-	$(PYTHON) flow/drop_port.py $(1)/cut.v $(1)/net/omu.v scan_out
+	$(PYTHON) eco/drop_spares.py $(1)/cut.v $(1)/used.v $(5)
+	$(PYTHON) flow/drop_port.py $(1)/used.v $(1)/net/omu.v scan_out
 	cp -r $(4) $(1)/stages
 	sed 's|@LIBRARIES@|[$(subst $(eval) ,$(comma) ,$(foreach library,$(TOOL_LIBRARIES) $(TOOL_MEMORIES),'$(library)'))]|' \
 		$(EQUIVALENCE_JOB) > $(1)/job.yaml
@@ -47,8 +49,8 @@ define prove
 	tail -n 5 $(1)/equivalence.log
 endef
 
-eco-eq: $(ECO_FINAL).def $(ECO_FRONT)/synth/omu.v
-	$(call prove,$(ECO)/eq,$(ECO_FINAL).v,$(ECO_RTL),$(ECO_FRONT)/synth/stages)
+eco-eq: $(ECO_FINAL).def $(ECO_FRONT)/synth/omu.v $(FIX)/rtl/omu.sv
+	$(call prove,$(ECO)/eq,$(ECO_FINAL).v,$(ECO_RTL),$(ECO_FRONT)/synth/stages,$(FIX)/round/registers.txt)
 
 # CHANGE COUNT
 # Each round is counted against the base, and the last one must stay within 3% of the instances and the SLVT cap.

@@ -66,8 +66,8 @@ if {$request_pin eq ""} { error "FIX request_seen does not reach [$gate getName]
 puts "FIX offline is made by [$gate getName] ([[$gate getMaster] getName]), request_seen on $request_pin"
 
 # SPARES
-# The nearest cluster that still has both plain flops and a NAND gate unused, and the nearest other cluster with a
-# plain flop unused for the third stage.
+# The nearest cluster that still has both plain flops, both inverters and a NAND gate unused, and the nearest other
+# cluster with a plain flop and both inverters unused for the third stage.
 proc unused {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -84,7 +84,7 @@ set best ""
 set best_distance 1e12
 foreach inst [$block getInsts] {
     if {![regexp {^(spare_c[0-9]+)_dff0$} [$inst getName] -> cluster]} continue
-    set kinds {dff0 dff1 nand0}
+    set kinds {dff0 dff1 inv0 inv1 nand0}
     set ready 1
     foreach kind $kinds {
         set member [$block findInst ${cluster}_$kind]
@@ -106,7 +106,12 @@ lassign [$first getLocation] first_x first_y
 set neighbour ""
 set neighbour_distance 1e12
 foreach inst [$block getInsts] {
-    if {![regexp {^(spare_c[0-9]+)_dff0$} [$inst getName] -> cluster] || $cluster eq $best || ![unused $inst]} continue
+    if {![regexp {^(spare_c[0-9]+)_dff0$} [$inst getName] -> cluster] || $cluster eq $best} continue
+    set ready 1
+    foreach kind {dff0 inv0 inv1} {
+        if {![unused [instance ${cluster}_$kind]]} { set ready 0 }
+    }
+    if {!$ready} continue
     lassign [$inst getLocation] x y
     set distance [expr {hypot($x - $first_x, $y - $first_y)}]
     if {$distance < $neighbour_distance} {
@@ -116,15 +121,20 @@ foreach inst [$block getInsts] {
 }
 if {$neighbour eq ""} { error "FIX no second cluster has a plain flop unused" }
 set third $neighbour
+regexp {^(spare_c[0-9]+)_} [$third getName] -> neighbour_cluster
+set input_inverter [instance ${best}_inv0]
+set first_inverter [instance ${best}_inv1]
+set second_inverter [instance ${neighbour_cluster}_inv0]
+set output_inverter [instance ${neighbour_cluster}_inv1]
 puts [format "FIX uses cluster %s, %.1f um from %s, and %s, %.1f um further" $best [expr {$best_distance / $dbu}] \
     [$gate getName] [$third getName] [expr {$neighbour_distance / $dbu}]]
 
 # REWIRING
 # The spare flops form the three-stage synchronizer of offline as pclk sees it, clocked from the leaf net that
-# clocks the request synchronizer. The first stage takes the inverse from the pclk stage's QN, so the third stage's
-# QN is the acknowledgement itself, and the NAND of it with the request synchronizer's QN gives request_seen OR NOT
+# clocks the request synchronizer. Like the synchronizers of the base, each stage takes the inverse of the one
+# before it through an inverter, so that every stage holds the value of its register in the RTL, as the proof of
+# equivalence needs. The NAND of the acknowledgement with the request synchronizer's QN gives request_seen OR NOT
 # acknowledged.
-set touched [dict create]
 proc rewire {inst pin net} {
     upvar touched touched
     set iterm [$inst findITerm $pin]
@@ -143,28 +153,50 @@ proc new_net {name} {
 }
 # The spare gates are dont_touch, which also bars new connections. It is lifted for the rewiring and set again, so
 # that later rounds leave the fix as it was proved.
-$nand setDoNotTouch 0
+set gates [list $input_inverter $first_inverter $second_inverter $output_inverter $nand]
+foreach inst $gates { $inst setDoNotTouch 0 }
 set clock_leaf [pin_net $request_stage CLK]
-set first_q [new_net fix_offline_acknowledge_stage1]
-set second_q [new_net fix_offline_acknowledge_stage2]
+
+set first_d [new_net fix_offline_stage1_d]
+set first_q [new_net fix_offline_stage1_n]
+set second_d [new_net fix_offline_stage2_d]
+set second_q [new_net fix_offline_stage2_n]
+set third_d [new_net fix_offline_stage3_d]
+set third_q [new_net fix_offline_stage3_n]
 set acknowledged [new_net fix_offline_acknowledged]
 set request_or [new_net fix_offline_release_n]
 
-rewire $first D [pin_net $offline_stage QN]
+rewire $input_inverter A [pin_net $offline_stage QN]
+rewire $input_inverter Y $first_d
+rewire $first D $first_d
 rewire $first CLK $clock_leaf
 rewire $first QN $first_q
-rewire $second D $first_q
+rewire $first_inverter A $first_q
+rewire $first_inverter Y $second_d
+rewire $second D $second_d
 rewire $second CLK $clock_leaf
 rewire $second QN $second_q
-rewire $third D $second_q
+rewire $second_inverter A $second_q
+rewire $second_inverter Y $third_d
+rewire $third D $third_d
 rewire $third CLK $clock_leaf
-rewire $third QN $acknowledged
+rewire $third QN $third_q
+rewire $output_inverter A $third_q
+rewire $output_inverter Y $acknowledged
 rewire $nand A [pin_net $request_stage QN]
 rewire $nand B $acknowledged
 rewire $nand Y $request_or
 rewire $gate $request_pin $request_or
-$nand setDoNotTouch 1
-foreach inst [list $first $second $third $nand] {
+foreach inst $gates { $inst setDoNotTouch 1 }
+
+# The used spare flops keep their names in the layout. This list gives the register of the patched RTL that each
+# stands for, so that the proof can pair them by name.
+set names [open $build/registers.txt w]
+puts $names "[$first getName] u_apb.core.offline_sync.stage1\$_DFF_P_"
+puts $names "[$second getName] u_apb.core.offline_sync.stage2\$_DFF_P_"
+puts $names "[$third getName] u_apb.core.offline_sync.g_third.stage3\$_DFF_P_"
+close $names
+foreach inst [concat [list $first $second $third] $gates] {
     puts "FIX [$inst getName] ([[$inst getMaster] getName]) now [join [lmap iterm [$inst getITerms] {
         expr {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" ?
               "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]" : [continue]}

@@ -1,17 +1,19 @@
 # HAND-OFF VIEWS
-# The base and the ECO round each get a folder of views. The views are taken from the databases as they stand and
-# never rebuild them, so build the base (make finish) and the ECO (make eco) first.
-VIEWS ?= $(LATE)/views
+# The two databases that are handed over, the base with the metal-only fix at 770 MHz and the 800 MHz round on it,
+# each get a folder of views. The views are taken from the databases as they stand and never rebuild them, so
+# build them first (make fix, make eco).
+FIX ?= build/fix
+VIEWS ?= $(FIX)/views
 VIEW_CORNERS = SS TT FF
 VIEW_THREADS ?= 4
 VIEW_PORT ?= rec_valid
 
-# eco/eco.mk is read after this file, so its folder is set here as well. The name of its last round is only
+# eco/fix.mk and eco/eco.mk are read after this file, so their folders are set here as well. The name of its last round is only
 # known once that file is read, so the ECO database is named in recipes alone.
 ECO ?= build/eco
 ECO_VIEWS ?= $(ECO)/views
 
-.PHONY: views views-base views-eco views-check-bad
+.PHONY: views views-fix views-eco views-check-bad
 
 # Arguments: views folder, database, name of files and libraries, corner, constraints, view, log.
 define view_session
@@ -51,12 +53,12 @@ $(3)_views = $$($(3)_libraries) $(1)/$(3).lef $(1)/$(3)_func.sdc $(1)/$(3)_shift
 	$(foreach kind,v spef def gds,$(1)/$(3).$(kind))
 endef
 
-$(eval $(call database_views,$(VIEWS),$(LATE)/final,omu,constraints/func.sdc))
+$(eval $(call database_views,$(VIEWS),$(FIX)/round/final,omu,constraints/func.sdc))
 $(eval $(call database_views,$(ECO_VIEWS),$$(ECO_FINAL),omu_eco,$(ECO)/func.sdc))
 
 # The Liberty views of one database are checked together, slowest corner first, so that the clock-to-output can
 # be compared between corners.
-views-base: $(omu_views)
+views-fix: $(omu_views)
 	$(PYTHON) flow/check_views.py --name omu --port $(VIEW_PORT) $(omu_libraries)
 	ls -l $(VIEWS)
 
@@ -64,9 +66,9 @@ views-eco: $(omu_eco_views)
 	$(PYTHON) flow/check_views.py --name omu_eco --port $(VIEW_PORT) $(omu_eco_libraries)
 	ls -l $(ECO_VIEWS)
 
-views: views-base views-eco
+views: views-fix views-eco
 
-# Must fail: the base's check with the slow view given again in place of the fast one, as a fast view that took
+# Must fail: the 770 MHz database's check with the slow view given again in place of the fast one, as a fast view that took
 # the slow corner's clock-to-output would look.
 views-check-bad: $(omu_libraries)
 	! $(PYTHON) flow/check_views.py --name omu $(VIEWS)/omu_SS.lib $(VIEWS)/omu_TT.lib $(VIEWS)/omu_SS.lib \
