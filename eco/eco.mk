@@ -1,9 +1,9 @@
 # TIMING ECO AT 800 MHZ
-# The rounds start from the routed base with the metal-only fix and keep their own outputs. The base's synthesis
-# folder gives the equivalence its hints, and the fix's patched RTL is the reference.
+# The rounds start from the routed base with the metal-only fix and keep their own outputs. The synthesis of the
+# fix's patched RTL gives the equivalence its hints, and that RTL is the reference.
 ECO ?= build/eco
 ECO_BASE ?= $(FIX)/round/final
-ECO_FRONT ?= $(BUILD)
+ECO_FRONT ?= $(FIX)
 ECO_RTL ?= $(FIX_RTL)
 ECO_ROUNDS = round1
 ECO_FINAL = $(ECO)/$(lastword $(ECO_ROUNDS))/final
@@ -49,7 +49,7 @@ define prove
 	tail -n 5 $(1)/equivalence.log
 endef
 
-eco-eq: $(ECO_FINAL).def $(ECO_FRONT)/synth/omu.v $(FIX)/rtl/omu.sv
+eco-eq: $(ECO_FINAL).def $(ECO_FRONT)/synth/omu.v
 	$(call prove,$(ECO)/eq,$(ECO_FINAL).v,$(ECO_RTL),$(ECO_FRONT)/synth/stages,$(FIX)/round/registers.txt)
 
 # CHANGE COUNT

@@ -53,9 +53,10 @@ $(FIX)/round/final.odb $(FIX)/round/final.spef $(FIX)/round/final.v: $(FIX)/roun
 fix: $(FIX)/round/final.def
 
 # EQUIVALENCE AND SIGN-OFF
-# The routed netlist comes from the base's synthesis, whose folder gives the hints.
-fix-eq: $(FIX)/round/final.def $(FIX)/rtl/omu.sv $(BUILD)/synth/omu.v
-	$(call prove,$(FIX)/eq,$(FIX)/round/final.v,$(FIX_RTL),$(BUILD)/synth/stages,$(FIX)/round/registers.txt)
+# The hints come from the synthesis of the patched RTL. Those of the base's synthesis lead from the frozen RTL,
+# and the proof ran out of its budget on them.
+fix-eq: $(FIX)/round/final.def $(FIX)/synth/omu.v
+	$(call prove,$(FIX)/eq,$(FIX)/round/final.v,$(FIX_RTL),$(FIX)/synth/stages,$(FIX)/round/registers.txt)
 
 fix-signoff: $(FIX)/round/final.def $(FIX)/synth/omu.v
 	$(MAKE) fix-eq
