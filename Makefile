@@ -87,14 +87,16 @@ picture: $(BUILD)/detail.def flow/picture.tcl
 	convert $(BUILD)/omu_placed.png -resize 900x900 -colors 64 doc/omu_placed.png
 
 # EQUIVALENCE
-# The checker wants its inputs one folder below the real path it runs in, with no symbolic link on the way.
+# The checker wants its inputs one folder below the real path it runs in, with no symbolic link on the way. The
+# spare cells drive nothing and are left out of the copy, since their flops have no partner in the RTL.
 EQ_NETLIST ?= $(BUILD)/detail.v
 comma := ,
 eq: $(BUILD)/detail.def
 	rm -rf $(BUILD)/eq && mkdir -p $(BUILD)/eq/ref $(BUILD)/eq/net
 	$(REFERENCE) -o $(BUILD)/eq/ref/omu.v --findings $(BUILD)/eq/ref/findings.txt $(RTL_FILES) \
 		> $(BUILD)/eq/reference.log 2>&1 || (tail -n 30 $(BUILD)/eq/reference.log; exit 1)
-	$(PYTHON) flow/drop_port.py $(EQ_NETLIST) $(BUILD)/eq/net/omu.v scan_out
+	$(PYTHON) eco/drop_spares.py $(EQ_NETLIST) $(BUILD)/eq/used.v
+	$(PYTHON) flow/drop_port.py $(BUILD)/eq/used.v $(BUILD)/eq/net/omu.v scan_out
 	cp -r $(BUILD)/synth/stages $(BUILD)/eq/stages
 	sed 's|@LIBRARIES@|[$(subst $(eval) ,$(comma) ,$(foreach library,$(TOOL_LIBRARIES) $(TOOL_MEMORIES),'$(library)'))]|' \
 		$(EQUIVALENCE_JOB) > $(BUILD)/eq/job.yaml
