@@ -82,7 +82,7 @@ metastability.
    == ===================== ========================================================== ========================================== =========================
    id severity              failing case                                               fix                                        covered by
    == ===================== ========================================================== ========================================== =========================
-   S7 high                  After the shortest core reset (three clk_core cycles, 3.9  The core keeps offline until pclk's         ``reset_core`` (shortest
+   S7 high                  After the shortest core reset (three clk_core cycles, 3.9  The core keeps offline until pclk's        ``reset_core`` (shortest
                             ns at 770 MHz) offline is a pulse of three clk_core        synchronized view of it has come back      core reset, both
                             cycles. pclk raises a request at edge p just as its first  through a three-stage synchronizer and no  contracts);
                             stage catches the pulse, the core drops offline before     request is up                              ``crossing-fixed`` and

@@ -3,8 +3,9 @@ Integration notes
 
 The OMU is one hard block, instantiated four times in the vision SoC, one per laser camera. Each copy is
 placed with its west edge towards the sensor receiver and its east edge towards the ejector scheduler.
-Two layouts of the block exist. The base is closed at 1.2987 ns, and the ECO round swaps thresholds on the
-routed base to reach 1.25 ns without moving a cell or a wire. Both are handed over as the same set of views.
+Two layouts of the block are handed over, each as the same set of views. The first is the base, closed at
+1.2987 ns, with the metal-only fix of the core reset made from its spare cells. The second is the 800 MHz
+round on it, which swaps thresholds to reach 1.25 ns without moving a cell or a wire.
 
 Clocks
 ------
@@ -100,6 +101,87 @@ Scan chains 0 to 6 are in the ``clk_core`` domain and chain 7 in the ``pclk`` do
 ``scan_in[i]`` and ends at ``scan_out[i]``. ASAP7's scan flip-flop has only an inverted output, so a chain
 inverts at every other stage, and the scan shift script of the project accounts for it. Clock gates pass
 the clock while ``scan_en`` is 1.
+
+Spare cells
+-----------
+
+The layout carries 53 clusters of spare cells, 954 cells in all, for fixes in the metal and via layers
+alone (specification, "Spare cells"). Every cluster holds the same 18 cells, all LVT: two ``INVx2``, one
+``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+``OAI22x1``, ``AO22x1`` and ``XOR2x1``, two ``DFFHQNx1``, one ``SDFHx1`` and two ``TIELOx1``. The cells
+are named ``spare_cNN_KIND`` (``spare_c16_nand0``), their inputs sit on the tie nets ``spare_cNN_tie0_low``
+and ``spare_cNN_tie1_low``, and their outputs are open. The metal-only fix of release 1.1 uses nine of them
+(run record "Metal-only fix of the core reset"); the rest are free in both hand-off databases.
+
+A metal-only fix takes its cells from the nearest clusters that still have them unused, moves their input
+pins from the tie nets to the signals of the fix, clocks a spare flop from the leaf net of the registers it
+works with (an ungated one for a synchronizer stage), lifts the dont_touch of the gates it uses for the
+rewiring and sets it again, and routes only the nets whose pins changed. No cell, fill or tap moves. The
+fix round of this release (``eco/fix.tcl``) is the pattern to follow; its sign-off configuration freezes the
+base's layers and lists the spare flops that join the clock tree.
+
+The clusters stand as the spare cell stage placed them on the frozen RTL (the list ``build/flow/spares.txt``
+that the stage writes; legalization moves a cell at most 15 um from its cluster's center):
+
+.. table:: Spare clusters
+
+   ========== =============== ==============================
+   cluster    center (um)     placed for
+   ========== =============== ==============================
+   spare_c00  26.4, 28.2      logic of bin 0,0
+   spare_c01  25.9, 63.6      logic of bin 0,1
+   spare_c02  25.7, 100.8     logic of bin 0,2
+   spare_c03  23.9, 151.1     logic of bin 0,3
+   spare_c04  25.3, 191.6     logic of bin 0,4
+   spare_c05  26.4, 224.6     logic of bin 0,5
+   spare_c06  78.8, 38.1      logic of bin 1,0
+   spare_c07  80.9, 61.6      logic of bin 1,1
+   spare_c08  82.7, 104.1     logic of bin 1,2
+   spare_c09  81.1, 154.7     logic of bin 1,3
+   spare_c10  111.1, 26.7     logic of bin 2,0
+   spare_c11  106.9, 62.7     logic of bin 2,1
+   spare_c12  113.4, 110.9    logic of bin 2,2
+   spare_c13  90.8, 136.2     logic of bin 2,3
+   spare_c14  148.7, 22.2     logic of bin 3,0
+   spare_c15  148.9, 58.6     logic of bin 3,1
+   spare_c16  151.4, 107.4    logic of bin 3,2
+   spare_c17  151.6, 144.1    logic of bin 3,3
+   spare_c18  180.4, 23.3     logic of bin 4,0
+   spare_c19  188.7, 61.4     logic of bin 4,1
+   spare_c20  208.6, 106.8    logic of bin 4,2
+   spare_c21  209.4, 149.4    logic of bin 4,3
+   spare_c22  207.3, 190.4    logic of bin 4,4
+   spare_c23  207.3, 227.5    logic of bin 4,5
+   spare_c24  252.9, 28.3     logic of bin 5,0
+   spare_c25  230.7, 70.4     logic of bin 5,1
+   spare_c26  241.3, 106.7    logic of bin 5,2
+   spare_c27  242.2, 150.0    logic of bin 5,3
+   spare_c28  242.5, 189.8    logic of bin 5,4
+   spare_c29  239.9, 226.3    logic of bin 5,5
+   spare_c30  256.4, 32.7     logic of bin 6,0
+   spare_c31  263.5, 71.8     logic of bin 6,1
+   spare_c32  270.0, 104.7    logic of bin 6,2
+   spare_c33  262.0, 141.4    logic of bin 6,3
+   spare_c34  146.9, 26.9     label decision loop (1 of 2)
+   spare_c35  254.7, 65.9     label decision loop (2 of 2)
+   spare_c36  249.5, 98.0     record combine (1 of 2)
+   spare_c37  240.3, 175.8    record combine (2 of 2)
+   spare_c38  27.3, 196.1     state banks of lane 0
+   spare_c39  25.9, 158.2     state banks of lane 1
+   spare_c40  24.8, 92.1      state banks of lane 2
+   spare_c41  27.8, 51.2      state banks of lane 3
+   spare_c42  150.6, 88.4     APB and registers (1 of 2)
+   spare_c43  151.7, 119.5    APB and registers (2 of 2)
+   spare_c44  109.9, 239.2    reach, farthest logic 91.7 um
+   spare_c45  155.1, 180.8    reach, farthest logic 54.1 um
+   spare_c46  155.0, 232.2    reach, farthest logic 47.3 um
+   spare_c47  92.4, 194.9     reach, farthest logic 44.4 um
+   spare_c48  288.2, 63.3     reach, farthest logic 38.6 um
+   spare_c49  28.2, 12.8      reach, farthest logic 37.5 um
+   spare_c50  50.9, 123.6     reach, farthest logic 37.3 um
+   spare_c51  205.1, 29.1     reach, farthest logic 36.3 um
+   spare_c52  4.2, 132.0      reach, farthest logic 34.5 um
+   ========== =============== ==============================
 
 Views
 -----
