@@ -2,11 +2,12 @@
 # These stages start from the placed design and write to a folder of their own. PLACED names the database and DEF
 # they start from, without extension.
 LATE ?= build/late
+FIX ?= build/fix
 PLACED ?= $(BUILD)/detail
 SYNTH_NETLIST ?= $(BUILD)/synth/omu.v
 LATE_COMMON = flow/late_setup.tcl flow/settings.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: cts route finish late-checks base-eq signoff-base signoff routed-picture
+.PHONY: cts route finish late-checks base-eq signoff-base signoff routed-picture spares-picture
 
 # Each stage reruns only when the content of its script, the shared files or the stage before it changes.
 $(LATE)/cts.key: $(PLACED).def $(SYNTH_NETLIST) $(LATE_COMMON) flow/cts.tcl FORCE
@@ -74,8 +75,14 @@ signoff: signoff-base
 	@echo "SIGNOFF CHAIN PASS base, fix and 800 MHz round"
 
 # PICTURE
-# doc/omu_routed.png is this picture, cut down to 900 pixels and 64 colours.
-routed-picture: $(LATE)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen OMU_DEF=$(LATE)/final.def OMU_PICTURE=$(LATE)/omu_routed.png \
-		openroad -exit -no_init -threads 4 flow/picture.tcl > $(LATE)/picture.log 2>&1
-	convert $(LATE)/omu_routed.png -resize 900x900 -colors 64 doc/omu_routed.png
+# doc/omu_routed.png is this picture of the fixed base, cut down to 900 pixels and 64 colours.
+routed-picture: $(FIX)/round/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen OMU_DEF=$(FIX)/round/final.def OMU_PICTURE=$(FIX)/round/omu_routed.png \
+		openroad -exit -no_init -threads 4 flow/picture.tcl > $(FIX)/round/picture.log 2>&1
+	convert $(FIX)/round/omu_routed.png -resize 900x900 -colors 64 doc/omu_routed.png
+
+# doc/omu_spares.png draws the spare clusters over the fixed base, with the spares that the fix used in red.
+spares-picture: $(FIX)/round/final.def flow/spares_picture.py
+	$(PYTHON) flow/spares_picture.py $(FIX)/round/final.def $(BUILD)/spares.txt $(FIX)/round/spares.svg \
+		--used $$(awk '/^FIX spare_c/ {print $$2}' $(FIX)/round/round.log)
+	convert $(FIX)/round/spares.svg -resize 900x900 -colors 64 doc/omu_spares.png
