@@ -17,17 +17,33 @@ omu,timed_endpoints,64036
 omu,wire_length_um,581684
 omu_eco,bench_point_latency,22
 omu_eco,bench_profile_cycles,16384
-omu_eco,cell_area_um2,11732.2
+omu_eco,cell_area_um2,11883.1
 omu_eco,core_area_um2,69124.2
 omu_eco,die_area_um2,71424.2
-omu_eco,excepted_endpoints,304
+omu_eco,excepted_endpoints,308
 omu_eco,exceptions,18
-omu_eco,hold_slack_ns,0.008801
+omu_eco,hold_slack_ns,0.008907
 omu_eco,max_delays_ns,11.25
 omu_eco,period_ns,1.25
 omu_eco,point_latency_spread,0
-omu_eco,power_mw,110.608
-omu_eco,setup_slack_ns,0.009492
-omu_eco,synth_cells,63190
-omu_eco,timed_endpoints,64036
-omu_eco,wire_length_um,581684
+omu_eco,power_mw,110.66
+omu_eco,setup_slack_ns,0.026511
+omu_eco,synth_cells,62957
+omu_eco,timed_endpoints,64042
+omu_eco,wire_length_um,587711
+omu_fix,bench_point_latency,22
+omu_fix,bench_profile_cycles,16384
+omu_fix,cell_area_um2,11883.1
+omu_fix,core_area_um2,69124.2
+omu_fix,die_area_um2,71424.2
+omu_fix,excepted_endpoints,308
+omu_fix,exceptions,18
+omu_fix,hold_slack_ns,0.008907
+omu_fix,max_delays_ns,11.2987
+omu_fix,period_ns,1.2987
+omu_fix,point_latency_spread,0
+omu_fix,power_mw,108.409
+omu_fix,setup_slack_ns,0.053133
+omu_fix,synth_cells,62957
+omu_fix,timed_endpoints,64042
+omu_fix,wire_length_um,587711
