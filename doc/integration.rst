@@ -68,9 +68,9 @@ Power
 The block runs from one supply of 0.7 V. The SoC feeds the block's M9 straps from bumps assumed at a
 50 um pitch on each rail, each modelled by its footprint on the straps. The static drop within the block
 must stay within 3% of the supply per rail, and this 3% is the block's share of the chip's drop budget.
-In the base's whole sign-off (run record "Whole sign-off of the base, rebuilt from the checkout") the block
-took 1.64% (11.4 mV) on its worst rail, and 1.68% (11.8 mV) in the ECO's (run record "Timing ECO to
-1.25 ns"). Both are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
+In the release runs of 1.1 (run record "Release runs of the base and the ECO", section "Release 1.1") the
+block took 1.63% (11.4 mV) on its worst rail at 770 MHz, with and without the fix, and 1.68% (11.8 mV) at
+800 MHz. Both are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
 block's, so the SoC must keep its share within what remains of the chip's budget after the block's 3%.
 
 The memories' power in the sign-off has two parts. Their Liberty views carry some internal power of their
@@ -88,10 +88,10 @@ estimate for each instance on top:
    fakeregfile_64x64  1     1.0 mW     1.0 mW
    ================== ===== ========== ===========
 
-In the base's sign-off the memories came to @MACRO_MW@ mW, so @VIEW_MW@ mW from their views and the 47 mW
-above. The views are the platform's stand-ins, not characterized memories, and the 47 mW are estimates, so
+In the release run of the base the memories came to 95.4 mW, so 48.4 mW from their views and the 47 mW
+above, and 97.1 mW at 800 MHz. The views are the platform's stand-ins, not characterized memories, and the 47 mW are estimates, so
 both parts are estimates. Because the two parts may describe the same power twice, the memories' share, the
-block's total (@BASE_MW@ mW for the base, @FIX_MW@ mW with the fix and @ECO_MW@ mW after the 800 MHz round, all
+block's total (108.4 mW for the base, 108.4 mW with the fix and 110.7 mW after the 800 MHz round, all
 at TT) and the drops above, which the same currents drive, most likely err high.
 
 Test

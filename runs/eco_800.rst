@@ -142,3 +142,52 @@ power estimate.
 
 Not done here: a second round. The margin of +9.5 ps at SS would need buffering or sizing on the
 ``write_entry`` path to grow, which threshold swaps cannot give.
+
+Release 1.1: the round on the fixed base
+----------------------------------------
+
+For release 1.1 the round starts from the base with spare cells and the metal-only fix (run records "Spare
+cells in the base" and "Metal-only fix of the core reset"), runs the patched bench and is proved against the
+patched RTL. The script is unchanged: threshold swaps only, aiming at 20 ps by our extraction.
+
+.. code-block:: text
+
+   Iter | Resized | WNS     | TNS    | Viol | Worst endpoint
+      0 |       0 | -2.639  | -313.6 |   31 | g_lane[0].u_peak_lane.g_bank[0].state_bank.macro/wd_in[34]
+     1c |      36 | 19.991  |   -0.0 |    1 | u_feature.stage2_ay_part[2][20]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 36 instances: 0 up, 0 up match, 0 down, 36 VT
+   COUNT resized       36   0.04%
+   COUNT SLVT share 1.79% in the base, 1.81% after the ECO (80913 standard cells)
+   COUNT PASS 36 changed instances are 0.04% of the base, limit 3%
+
+In release 1.0 the swaps had stopped on one path, ``u_feature.stage7_base[166]`` to
+``u_feature.write_entry[318]``, at +2.5 ps by our extraction. On the new base the worst endpoints at 1.25 ns
+are elsewhere (31 endpoints at -2.6 ps at most, against 8 at -10.3 ps before), and 36 swaps reached the 20 ps
+aim on every endpoint in one pass, so the round needed neither sizing nor buffering. In the sign-off the worst setup path of the round is ``u_feature.stage4_twice_y[11]`` to
+``u_feature.stage5_yy_part[1][25]``; the path of release 1.0 is not among the endpoints of its setup
+report.
+
+The release run of the round (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+``1ec2875``) against the round of release 1.0:
+
+.. table::
+
+   ======================== ======================= ==================================================
+   figure                   1.0 round, 9a3919c      1.1 round, 1ec2875
+   ======================== ======================= ==================================================
+   start                    routed base             base with the fix
+   instances changed        59 resized, 0.07%       36 resized, 0.04%
+   SLVT share               2.56% to 2.61%          1.79% to 1.81%
+   setup func SS / TT / FF  +9.5 ps at SS           +26.5 / +213.2 / +296.9 ps
+   hold func FF / TT / SS   +8.8 ps at FF           +8.9 / +20.9 / +32.8 ps
+   setup shift SS / TT / FF                         +5.14 / +5.41 / +5.57 ns
+   static drop VDD / VSS    1.68%                   1.68% / 1.60% (11.8 mV)
+   power at TT (memories)   110.6 mW                110.7 mW (97.1)
+   frozen                   5 of 5                  ports, pins, outline, logic, clock_tree: 0 changes
+   proof against the RTL    EQUIVALENT (frozen RTL) EQUIVALENT (patched RTL)
+   verdict                  SIGNOFF PASS, 29 checks SIGNOFF PASS, 29 checks, release bars
+   ======================== ======================= ==================================================
+
+The proof is ``make eco-eq``, with the same copy of the netlist as the fix's (unused spares left out,
+the fix's spare flops named after their registers) and the hints of the patched RTL's synthesis. ``lock``
+was not applicable in the clone, which has no copy of the locked limits beside it.

@@ -72,3 +72,45 @@ With the mutant on, the new read failed at 1.25 ns ("access 45 read 040: apb_pre
 4 expected") and passed without it. The one survivor left in both draws is the lost reset of lane 1's
 ``stage3_head``. The whole sign-offs and the release runs were not repeated after this change, which
 touches only the bench's cases and the model.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``1ec2875``. Its release runs are the three whole sign-offs of one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of that commit, with an empty build folder: the flow rebuilt the
+base from synthesis to GDS, ran the project's own checks and the proof of the routed base, signed the base off,
+made the metal-only fix from spares and proved and signed it off, then ran the 800 MHz round on the fixed
+base, proved it, counted its changes and signed it off. Each sign-off ran with the release bars, which count
+the design's own bench alone, leave nothing open and compare the figures with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release          (clean clone of 1ec2875, build folder empty)
+   SHIFT PASS 8 chains, 15072 flops              (own checks of the base, with 53 unused spare scan flops)
+   spares: 53 of 53 clusters, 954 cells, 0 used, farthest logic 32.7 um from a cluster
+   Verdict: EQUIVALENT (exit 0) ...              (make base-eq)
+   PASS  mutants      2 of 2 items passed, 1317 s
+         note: survivor 14 (all): rtl/omu_clock_gate.sv:9: u_apb.core.registers.bank_gate.scan_en stuck at 1
+         note: survivor 16 (all): rtl/omu_rf_64x64.sv:14: u_label.merge_queue.write_mask[16] stuck at 0
+         note: survivor 107 (control): rtl/omu_peak_lane.sv:167: u_core_reset_sync.stage2 stuck at 1
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS omu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   FIX every one of 228699 cells is unchanged in master and place
+   Verdict: EQUIVALENT (exit 0) ...              (make fix-eq)
+   PASS  frozen       7 of 7 items passed, 794 s
+   SIGNOFF PASS omu_fix: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   COUNT PASS 36 changed instances are 0.04% of the base, limit 3%
+   Verdict: EQUIVALENT (exit 0) ...              (make eco-eq)
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS omu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF CHAIN PASS base, fix and 800 MHz round
+   real    134m9.063s
+
+Each of the three runs caught 28 of the 30 mutants drawn over all modules and 19 of the 20 drawn over the
+control logic with the design's own bench; the survivors are the three of release 1.0, listed in the README.
+The busy-level mutant that the 800 MHz run of release 1.0 had missed was caught. The record check compared
+the base with the rows of release 1.0 in ``runs/signoff.csv`` (the spare cells moved its figures by less than
+2%), and the fix and the 800 MHz round with the rows that partial runs with ``--record`` had written on the
+working copy's build of the same flow, whose DEFs are identical to the clone's. ``lock`` was not applicable,
+since the clone has no copy of the locked limits beside it; in the working copy it passed. The DRC deck ran
+on 150 of the die's 750 windows in each run.

@@ -22,3 +22,6 @@ base_signoff,sign-off,55.26,0,8.80,0,0,38841,9a3919c,make signoff SIGNOFF_FLAGS=
 eco_800,sign-off on the rebuilt base,9.49,0,8.80,0,0,38841,9a3919c,make signoff SIGNOFF_FLAGS=--record
 release,release run of the base,55.26,0,8.80,0,0,38841,0c570b7,signoff run signoff/omu.toml --release
 release,release run of the ECO,9.49,0,8.80,0,0,38841,9a38cf6,signoff run signoff/omu_eco.toml --release
+spares,release run of the base with spares,53.13,0,8.91,0,0,38992,1ec2875,make signoff SIGNOFF_FLAGS=--release
+fix_reset,release run of the base with the metal-only fix,53.13,0,8.91,0,0,38992,1ec2875,make signoff SIGNOFF_FLAGS=--release
+eco_800,release run of the 800 MHz round on the fixed base,26.51,0,8.91,0,0,38992,1ec2875,make signoff SIGNOFF_FLAGS=--release
