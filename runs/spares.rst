@@ -9,6 +9,12 @@ cluster on the final layout.
 Insertion
 ---------
 
+.. image:: ../doc/omu_spares.png
+   :width: 600
+
+The picture (``make spares-picture``) shows the clusters over the fixed base, coloured by the reason each was
+placed for, with the nine spares that the core-reset fix used in red.
+
 .. code-block:: text
 
    SPARES 67549 logic cells, 300 pins, 15084 registers
