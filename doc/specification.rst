@@ -362,7 +362,7 @@ Clocks, test and power
    ========== ========= ============================================ ===========================
 
 Modes are ``func`` and ``shift``. In shift both clocks run at 10 ns and ``scan_en`` is held at 1. Every
-flip-flop but the synchronizers is a scan flip-flop with a synchronous reset or none. Scan chains stay
+flip-flop but the synchronizers and the unused spares is a scan flip-flop with a synchronous reset or none. Scan chains stay
 within one clock domain: chains 0 to 6 are clk_core's and chain 7 is pclk's. Clock gates are the kit's
 ICG with the test enable on ``scan_en``; each domain's synchronized reset is ORed into every clock-gate
 enable of that domain, because a synchronous reset behind a closed gate would never act.
