@@ -4,6 +4,11 @@ BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SIGNOFF ?= signoff
 PYTHON ?= python3
+# A speed grade passes its own constraints and a settings file that changes some of flow/settings.tcl.
+FUNC_SDC ?= constraints/func.sdc
+GRADE_SETTINGS ?=
+OUTLINE_DEF ?=
+FROZEN_RTL := $(sort $(wildcard rtl/*.sv))
 
 .PHONY: all synth floorplan power scan place spares stitch detail bumps picture eq early check-floorplan check-floorplan-bad \
 	signoff-sources model-check ci versions clean FORCE
@@ -20,16 +25,16 @@ define content_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-FLOW_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(GRADE_SETTINGS)
 
 # SYNTHESIS
-$(BUILD)/synth.key: $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/synth.key: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(content_key)
 
 $(BUILD)/synth/omu.v: $(BUILD)/synth.key
 	@mkdir -p $(@D)
 	printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/files.f
-	$(SYNTHESIZE) $(BUILD)/synth constraints/func.sdc $(BUILD)/synth/files.f > $(BUILD)/synth/synth.log 2>&1 \
+	$(SYNTHESIZE) $(BUILD)/synth $(FUNC_SDC) $(BUILD)/synth/files.f > $(BUILD)/synth/synth.log 2>&1 \
 		|| (tail -n 30 $(BUILD)/synth/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]' $(BUILD)/synth/synth.log
 
@@ -37,7 +42,7 @@ synth: $(BUILD)/synth/omu.v
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own database and DEF.
-$(BUILD)/floorplan.key: $(BUILD)/synth.key $(FLOW_COMMON) flow/floorplan.tcl FORCE
+$(BUILD)/floorplan.key: $(BUILD)/synth.key $(FLOW_COMMON) flow/floorplan.tcl $(OUTLINE_DEF) FORCE
 	$(content_key)
 $(BUILD)/power.key: $(BUILD)/floorplan.key $(FLOW_COMMON) flow/power.tcl FORCE
 	$(content_key)
@@ -54,7 +59,7 @@ $(BUILD)/detail.key: $(BUILD)/scan_stitch.key $(FLOW_COMMON) flow/detail.tcl FOR
 
 $(BUILD)/floorplan.def: $(BUILD)/synth/omu.v
 $(BUILD)/%.def: $(BUILD)/%.key
-	OMU_BUILD=$(BUILD) OMU_NETLIST=$(BUILD)/synth/omu.v $(LAYOUT) flow/$*.tcl > $(BUILD)/$*.log 2>&1 \
+	OMU_BUILD=$(BUILD) OMU_NETLIST=$(BUILD)/synth/omu.v OMU_SDC=$(FUNC_SDC) OMU_SETTINGS=$(GRADE_SETTINGS) OMU_OUTLINE_DEF=$(OUTLINE_DEF) $(LAYOUT) flow/$*.tcl > $(BUILD)/$*.log 2>&1 \
 		|| (tail -n 30 $(BUILD)/$*.log; exit 1)
 	$(PYTHON) flow/check_log.py $(BUILD)/$*.log
 
@@ -160,3 +165,4 @@ include flow/late.mk
 include flow/views.mk
 include eco/fix.mk
 include eco/eco.mk
+include flow/grade.mk

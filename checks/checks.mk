@@ -71,7 +71,7 @@ vt_share-bad:
 # CLOCK TREE
 clock_tree:
 	@mkdir -p $(CHECKS_BUILD)/clock_tree
-	OMU_DEF=$(CLOCK_TREE_DEF) OMU_SDC=constraints/func.sdc $(TIMER) checks/clock_tree.tcl \
+	OMU_DEF=$(CLOCK_TREE_DEF) OMU_SDC=$(FUNC_SDC) $(TIMER) checks/clock_tree.tcl \
 		> $(CHECKS_BUILD)/clock_tree/tree.log 2>&1; status=$$?; grep '^CLOCK TREE' $(CHECKS_BUILD)/clock_tree/tree.log; \
 		grep -q '^CLOCK TREE PASS' $(CHECKS_BUILD)/clock_tree/tree.log && [ $$status -eq 0 ] \
 		|| { tail -n 5 $(CHECKS_BUILD)/clock_tree/tree.log; exit 1; }
@@ -79,14 +79,14 @@ clock_tree:
 # Must fail: the same layout with every buffer of the tree taken out and its sinks tied to the clock port.
 clock_tree-bad:
 	@mkdir -p $(CHECKS_BUILD)/clock_tree
-	! OMU_DEF=$(CLOCK_TREE_DEF) OMU_SDC=constraints/func.sdc OMU_CORRUPT=1 $(TIMER) checks/clock_tree.tcl \
+	! OMU_DEF=$(CLOCK_TREE_DEF) OMU_SDC=$(FUNC_SDC) OMU_CORRUPT=1 $(TIMER) checks/clock_tree.tcl \
 		> $(CHECKS_BUILD)/clock_tree/bad.log 2>&1
 	grep -E '^CLOCK TREE FAIL no buffer' $(CHECKS_BUILD)/clock_tree/bad.log
 
 # SUPPLY DROP ESTIMATE
 # A planning report for the grid, before routing and without vectors. It prints its figure with its assumptions and
 # fails only when it cannot make the figure. The drop target itself is judged by the sign-off on the routed layout.
-DROP_ESTIMATE = $(PYTHON) checks/drop_estimate.py --sdc constraints/func.sdc --timer "$(TIMER)"
+DROP_ESTIMATE = $(PYTHON) checks/drop_estimate.py --sdc $(FUNC_SDC) --timer "$(TIMER)"
 
 drop_estimate:
 	$(DROP_ESTIMATE) --def $(DROP_DEF) --out $(CHECKS_BUILD)/drop
@@ -103,12 +103,13 @@ drop_estimate-bad:
 # to the skew and takes a change inside the metastability window either way. The skew is one clk_core period less
 # the 200 ps window, at each of the two core clocks. The fixed RTL is the frozen one with the reset patch applied.
 CROSSING_PATCH ?= eco/fix_reset.patch
+CROSSING_PERIODS ?= 1298.7 1250
 CROSSING_RTL = $(CHECKS_BUILD)/crossing/rtl
 CROSSING_DESIGN = omu_apb omu_apb_core omu_registers omu_reset_sync omu_clock_gate
 CROSSING = $(PYTHON) checks/crossing_reset.py --simulate "$(SIMULATE_CHECK) crossing_tb" \
-	--bench checks/crossing_tb.sv --core-period 1298.7 --core-period 1250 --window 200 --resets 5000
+	--bench checks/crossing_tb.sv $(foreach period,$(CROSSING_PERIODS),--core-period $(period)) --window 200 --resets 5000
 
-$(CROSSING_RTL)/omu_apb_core.sv: $(RTL_FILES) $(CROSSING_PATCH)
+$(CROSSING_RTL)/omu_apb_core.sv: $(FROZEN_RTL) $(CROSSING_PATCH)
 	rm -rf $(CROSSING_RTL) && mkdir -p $(CROSSING_RTL)
 	cp rtl/*.sv $(CROSSING_RTL)/
 	patch -s -d $(CHECKS_BUILD)/crossing -p1 < $(CROSSING_PATCH)

@@ -4,13 +4,13 @@
 # netlist of the sign-off's equivalence.
 FIX ?= build/fix
 FIX_BASE ?= $(LATE)/final
-FIX_RTL = $(patsubst rtl/%,$(FIX)/rtl/%,$(RTL_FILES))
+FIX_RTL = $(patsubst rtl/%,$(FIX)/rtl/%,$(FROZEN_RTL))
 FIX_PATCHES = eco/fix_reset.patch eco/fix_bench.patch
 
 .PHONY: fix-sources fix-synth fix fix-eq fix-signoff
 
 # SOURCES
-$(FIX)/sources.key: $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) $(FIX_PATCHES) FORCE
+$(FIX)/sources.key: $(FROZEN_RTL) $(wildcard tb/*.sv tb/macros/*.sv) $(FIX_PATCHES) FORCE
 	$(content_key)
 
 $(FIX)/rtl/omu.sv: $(FIX)/sources.key

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/late_setup.tcl
 read_db $::env(OMU_START)
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
@@ -257,7 +257,7 @@ puts "TRUNK $trunks nets on the double rule"
 # PORT BUDGETS
 # The budgets follow the built tree, so the constraints are read again now that it stands.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew

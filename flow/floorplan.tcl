@@ -12,7 +12,7 @@ foreach memory $memories {
 # NETLIST
 read_verilog $::env(OMU_NETLIST)
 link_design omu
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,6 +42,22 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
 }
 puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+# OUTLINE OF A SPEED GRADE
+# A speed grade sets outline_def to the base's floorplan, and takes its die, and so its core and macro places, from
+# there, whatever area its own netlist needs, so that it takes the same place in the SoC's floorplan.
+if {[info exists outline_def]} {
+    set file [open $outline_def]
+    set outline_text [read $file]
+    close $file
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $outline_text -> outline_units] ||
+        ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $outline_text -> outline_x outline_y]} {
+        error "OUTLINE $outline_def gives no units or die area"
+    }
+    set core_width [expr {round(1000.0 * $outline_x / $outline_units) / 1000.0 - 2 * $core_margin}]
+    set core_height [expr {round(1000.0 * $outline_y / $outline_units) / 1000.0 - 2 * $core_margin}]
+    puts [format "OUTLINE taken from %s: core %.3f x %.3f um" $outline_def $core_width $core_height]
+}
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -213,6 +229,54 @@ set_io_pin_constraint -pin_names [ports {pix_* col_* clk_core rst_core_n}] -regi
 set_io_pin_constraint -pin_names [ports {pt_* rec_*}] -region right:[expr {$core_margin + 1}]-$east_high
 set_io_pin_constraint -pin_names [ports {apb_* pclk presetn scan_*}] -region bottom:$south_low-$south_high
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_avoidance
+
+# A speed grade then puts every pin where the base has it: same edge, layer, place and size. Each pin of the base's
+# floorplan is read from its DEF and placed by its centre, and every pin is then compared with it to the database unit.
+if {[info exists outline_def]} {
+    set section [string range $outline_text [string first "\nPINS " $outline_text] [string first "\nEND PINS" $outline_text]]
+    set base_pins [dict create]
+    foreach chunk [lrange [split [string map [list " ;\n" \x01] $section] \x01] 0 end] {
+        if {![regexp {^\s*-\s+(\S+)\s} [string trimleft $chunk "PINS 0123456789;\n"] -> name]} continue
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $chunk -> layer x1 y1 x2 y2] ||
+            ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $chunk -> px py orient]} {
+            error "PINS cannot read the pin $name of $outline_def"
+        }
+        set name [string map {\\ {}} $name]
+        # The box is given in the pin's own frame; turn both corners by its orientation.
+        set corners {}
+        foreach {x y} [list $x1 $y1 $x2 $y2] {
+            lappend corners {*}[dict get [dict create \
+                N [list $x $y] W [list [expr {-$y}] $x] S [list [expr {-$x}] [expr {-$y}]] E [list $y [expr {-$x}]] \
+                FN [list [expr {-$x}] $y] FW [list $y $x] FS [list $x [expr {-$y}]] FE [list [expr {-$y}] [expr {-$x}]]] $orient]
+        }
+        lassign $corners ax ay bx by
+        lassign [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]] x1 y1 x2 y2
+        dict set base_pins $name [list $layer [expr {$px + $x1}] [expr {$py + $y1}] [expr {$px + $x2}] [expr {$py + $y2}]]
+    }
+    set units [expr {double($outline_units)}]
+    dict for {name box} $base_pins {
+        lassign $box layer x1 y1 x2 y2
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2 / $units}] [expr {($y1 + $y2) / 2 / $units}]] \
+            -pin_size [list [expr {($x2 - $x1) / $units}] [expr {($y2 - $y1) / $units}]]
+    }
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![dict exists $base_pins $name]} { error "PINS $name is not a pin of $outline_def" }
+        set box [[lindex [$bterm getBPins] 0] getBoxes]
+        set shape [lindex $box 0]
+        set found [list [[$shape getTechLayer] getName] \
+            {*}[lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {expr {round($value * $units / $dbu)}}]]
+        if {$found ne [dict get $base_pins $name]} {
+            puts "PINS $name at $found, base at [dict get $base_pins $name]"
+            incr moved
+        }
+    }
+    if {$moved || [dict size $base_pins] != [llength [$block getBTerms]]} {
+        error "PINS $moved pins differ from the base's, [dict size $base_pins] base pins for [llength [$block getBTerms]] ports"
+    }
+    puts "PINS [dict size $base_pins] pins placed as in $outline_def"
+}
 
 # CHECKS AND OUTPUT
 set placed_area [expr {$cell_area + $macro_area}]

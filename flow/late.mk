@@ -5,7 +5,7 @@ LATE ?= build/late
 FIX ?= build/fix
 PLACED ?= $(BUILD)/detail
 SYNTH_NETLIST ?= $(BUILD)/synth/omu.v
-LATE_COMMON = flow/late_setup.tcl flow/settings.tcl flow/checks.tcl constraints/func.sdc
+LATE_COMMON = flow/late_setup.tcl flow/settings.tcl flow/checks.tcl $(FUNC_SDC) $(GRADE_SETTINGS)
 
 .PHONY: cts route finish late-checks base-eq signoff-base signoff routed-picture spares-picture
 
@@ -19,18 +19,18 @@ $(LATE)/finish.key: $(LATE)/route.key $(LATE_COMMON) flow/finish.tcl flow/stream
 
 # The synthesized netlist is kept beside the layout made from it, for the sign-off's comparison.
 $(LATE)/cts.def: $(LATE)/cts.key
-	OMU_BUILD=$(LATE) OMU_START=$(PLACED).odb $(LAYOUT) flow/cts.tcl > $(LATE)/cts.log 2>&1 \
+	OMU_BUILD=$(LATE) OMU_SDC=$(FUNC_SDC) OMU_SETTINGS=$(GRADE_SETTINGS) OMU_START=$(PLACED).odb $(LAYOUT) flow/cts.tcl > $(LATE)/cts.log 2>&1 \
 		|| (tail -n 30 $(LATE)/cts.log; exit 1)
 	$(PYTHON) flow/check_log.py $(LATE)/cts.log
 	cp $(SYNTH_NETLIST) $(LATE)/synth.v
 
 $(LATE)/route.def: $(LATE)/route.key $(LATE)/cts.def
-	OMU_BUILD=$(LATE) $(LAYOUT) flow/route.tcl > $(LATE)/route.log 2>&1 \
+	OMU_BUILD=$(LATE) OMU_SDC=$(FUNC_SDC) OMU_SETTINGS=$(GRADE_SETTINGS) $(LAYOUT) flow/route.tcl > $(LATE)/route.log 2>&1 \
 		|| (tail -n 30 $(LATE)/route.log; exit 1)
 	$(PYTHON) flow/check_log.py $(LATE)/route.log
 
 $(LATE)/final.def: $(LATE)/finish.key $(LATE)/route.def
-	OMU_BUILD=$(LATE) $(LAYOUT) flow/finish.tcl > $(LATE)/finish.log 2>&1 \
+	OMU_BUILD=$(LATE) OMU_SDC=$(FUNC_SDC) OMU_SETTINGS=$(GRADE_SETTINGS) $(LAYOUT) flow/finish.tcl > $(LATE)/finish.log 2>&1 \
 		|| (tail -n 30 $(LATE)/finish.log; exit 1)
 	$(PYTHON) flow/check_log.py $(LATE)/finish.log
 

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 read_db $build/scan_swap.odb
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}

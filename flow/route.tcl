@@ -1,7 +1,7 @@
 source [file dirname [info script]]/late_setup.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

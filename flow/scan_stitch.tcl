@@ -106,7 +106,7 @@ foreach net [lsort -unique $stale_nets] {
 }
 
 # With the chains in place every scan input is driven, so no endpoint may stay untimed.
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
 check_constraints
 
 write_db $build/scan_stitch.odb
