@@ -36,7 +36,16 @@ Resets
 ``rst_core_n`` and ``presetn`` are active low and may be asserted and released asynchronously. Each must be
 held for at least three cycles of its own clock with the clock running. The block synchronizes both edges,
 so its logic enters and leaves reset two clock edges after the pin. A reset of one domain alone is allowed
-at any time, and the specification ("Resets") gives what each does.
+at any time, with one rule for the core reset, and the specification ("Resets") gives what each does.
+
+In the hand-off databases, which carry the metal-only fix of the core reset, ``rst_core_n`` must stay high for
+at least six pclk cycles (60 ns at 100 MHz) between two core resets. The SoC's reset controller must keep this
+spacing, for instance by a counter on pclk that holds off a new core reset request. When it is broken, the
+acknowledgement of the earlier reset can still be up in clk_core as the later one ends, and it then lets the
+core leave reset before the APB side has seen the second reset. An APB access that the second reset cut short
+can then end with ``apb_pslverr`` and still take effect, which is the fault of the block as first released that
+the fix removed. Nothing in the block detects a reset that comes too soon, and no check on the block covers
+the SoC's side of this rule.
 
 Inside the block each reset reaches only its two-flop synchronizer. The constraints bound that path to one
 period of the reset's own clock and check no hold on it, so the Liberty views carry a setup arc at each
