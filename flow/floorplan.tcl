@@ -47,6 +47,7 @@ puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cel
 # A speed grade sets outline_def to the base's floorplan, and takes its die, and so its core and macro places, from
 # there, whatever area its own netlist needs, so that it takes the same place in the SoC's floorplan.
 if {[info exists outline_def]} {
+    if {$outline_def eq ""} { error "OUTLINE the grade's settings name no floorplan to take the outline from" }
     set file [open $outline_def]
     set outline_text [read $file]
     close $file

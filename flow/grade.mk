@@ -47,3 +47,46 @@ g900-detail: g900-sources $(BUILD)/floorplan.def
 
 g900-finish: g900-detail
 	$(G900_MAKE) finish
+
+# CHECKS AND PROOF
+# The base's own checks on the grade's layout, with the crossing bench at the grade's period, and the skew of the
+# two handshake crossings on the routed layout against half the grade's period.
+G900_SKEW = OMU_BUILD=$(G900)/late OMU_DATABASE=$(G900)/late/final.odb OMU_SPEF=$(G900)/late/final.spef \
+	OMU_SDC=$(G900_SDC) $(LAYOUT) flow/crossing_skew.tcl
+
+g900-skew: g900-finish flow/crossing_skew.tcl
+	$(G900_SKEW) > $(G900)/late/skew.log 2>&1 || (tail -n 20 $(G900)/late/skew.log; exit 1)
+	grep '^SKEW' $(G900)/late/skew.log
+
+# Must fail: the same measurement with a heavy load on the acknowledgement's last net.
+g900-skew-bad: g900-finish flow/crossing_skew.tcl
+	! OMU_CORRUPT=1 $(G900_SKEW) > $(G900)/late/skew_bad.log 2>&1
+	grep -E '^SKEW (slow|fast) .*skew' $(G900)/late/skew_bad.log
+	grep -q '^SKEW the two crossings differ' $(G900)/late/skew_bad.log
+
+g900-checks: g900-finish
+	status=0; \
+	$(G900_MAKE) late-checks || status=1; \
+	$(MAKE) g900-skew || status=1; \
+	$(MAKE) g900-skew-bad || status=1; \
+	exit $$status
+
+# The grade's routed netlist against its own RTL, with the hints of its own synthesis. It used no spare.
+g900-eq: g900-finish
+	$(call prove,$(G900)/eq,$(G900)/late/final.v,$(G900_RTL),$(G900)/flow/synth/stages)
+
+# SIGN-OFF
+# The supply sources follow the grade's own grid. g900-try runs the checks that closure moves in a few minutes.
+g900-bumps: g900-detail flow/bumps.py
+	$(PYTHON) flow/bumps.py $(G900)/flow/power.def signoff/omu_900.toml
+
+g900-try: g900-finish fix-sources
+	$(SIGNOFF) run signoff/omu_900.toml --only slack,electrical,clocks --out build/signoff/g900_try
+
+g900-signoff: g900-finish fix-sources
+	$(MAKE) g900-bumps
+	$(MAKE) g900-checks
+	$(MAKE) g900-eq
+	$(SIGNOFF) run signoff/omu_900.toml --out build/signoff/omu_900 $(SIGNOFF_FLAGS)
+
+signoff-900: g900-signoff

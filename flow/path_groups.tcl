@@ -1,0 +1,69 @@
+# Worst setup slack at the slow corner by group of endpoints, for the run records. OMU_DATABASE names the database,
+# OMU_SPEF its extraction if it has one (else wires are estimated from the placement), OMU_SDC the constraints.
+source [file dirname [info script]]/setup.tcl
+read_db $::env(OMU_DATABASE)
+if {[info exists ::env(OMU_TREE)] && $::env(OMU_TREE)} { set ::clock_tree_built 1 }
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {[info exists ::env(OMU_TREE)] && $::env(OMU_TREE)} { set_propagated_clock [all_clocks] }
+if {[info exists ::env(OMU_SPEF)] && $::env(OMU_SPEF) ne ""} {
+    read_spef $::env(OMU_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+# GROUPS
+# Each group is a set of endpoint pins or ports. A pin falls in the first group that matches it.
+set groups {
+    scan_out          {port scan_out*}
+    state_bank_wd_in  {pin *state_bank.macro/wd_in*}
+    state_bank_other  {pin *state_bank.macro/*}
+    result_bank       {pin *result*macro/*}
+    pt_ports          {port pt_*}
+    rec_ports         {port rec_*}
+    feature_stage     {pin u_feature.stage*/D}
+    feature_other     {pin u_feature.*}
+    centroid          {pin u_centroid.*}
+    label             {pin u_label.*}
+    calib             {pin u_calib.*}
+    peak_lane         {pin g_lane*}
+    record_out        {pin u_record_out.*}
+    other             {pin *}
+}
+set seen [dict create]
+puts [format "GROUP %-18s %8s %6s %s" group slack ends worst]
+foreach {group pattern} $groups {
+    lassign $pattern kind glob
+    if {$kind eq "port"} {
+        set ends [get_ports -quiet $glob]
+    } else {
+        set ends {}
+        foreach pin [get_pins -quiet -hierarchical $glob] {
+            if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+            if {[regexp {/(CLK|clk|SE|SI)$} [get_full_name $pin]]} continue
+            set name [get_full_name $pin]
+            if {[dict exists $seen $name]} continue
+            lappend ends $pin
+        }
+    }
+    set worst ""
+    set worst_name -
+    set count 0
+    foreach end $ends {
+        set name [get_full_name $end]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set slack [get_property $end slack_max]
+        if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} continue
+        incr count
+        if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_name $name }
+    }
+    if {$worst eq ""} {
+        puts [format "GROUP %-18s %8s %6d -" $group none $count]
+    } else {
+        puts [format "GROUP %-18s %8.1f %6d %s" $group $worst $count $worst_name]
+    }
+}
+report_worst_slack -max
+report_tns
