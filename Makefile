@@ -136,7 +136,7 @@ model-check:
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, so that a run shows all misses. The floorplan check on the altered copy
 # passes here only when it fails on the memory that was turned.
-CI_STEPS = model-check signoff-sources detail eq early check-floorplan
+CI_STEPS = model-check signoff-sources g900-bench detail eq early check-floorplan
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \

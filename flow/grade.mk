@@ -13,7 +13,7 @@ G900_MAKE = $(MAKE) --no-print-directory BUILD=$(G900)/flow LATE=$(G900)/late RT
 	FUNC_SDC=$(G900_SDC) GRADE_SETTINGS=$(G900_SETTINGS) OUTLINE_DEF=$(BUILD)/floorplan.def \
 	CROSSING_PERIODS=$(G900_PERIOD)
 
-.PHONY: g900-sources g900-synth g900-place g900-detail g900-finish g900-checks g900-eq g900-signoff g900-try \
+.PHONY: g900-sources g900-synth g900-place g900-detail g900-finish g900-checks g900-eq g900-signoff g900-try g900-bench \
 	signoff-900
 
 # SOURCES
@@ -90,3 +90,7 @@ g900-signoff: g900-finish fix-sources
 	$(SIGNOFF) run signoff/omu_900.toml --out build/signoff/omu_900 $(SIGNOFF_FLAGS)
 
 signoff-900: g900-signoff
+
+# The grade's RTL under the fixed contract's bench, as continuous integration runs it.
+g900-bench: g900-sources fix-sources
+	$(SIGNOFF) run signoff/omu_900.toml --only design,bench --out $(BUILD)/signoff-g900-bench

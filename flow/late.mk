@@ -67,12 +67,13 @@ signoff-base: $(LATE)/final.def
 	$(SIGNOFF) run signoff/omu.toml --out build/signoff/omu $(SIGNOFF_FLAGS)
 
 # Everything from a clean checkout: the base from synthesis to GDS and its sign-off, the metal-only fix on it with
-# its proof and sign-off, then the 800 MHz round on the fixed base with its proof, change count and sign-off. Make
-# stops at the first step that fails.
+# its proof and sign-off, then the 800 MHz round on the fixed base with its proof, change count and sign-off, then
+# the 900 MHz grade from synthesis with its checks, proof and sign-off. Make stops at the first step that fails.
 signoff: signoff-base
 	$(MAKE) fix-signoff
 	$(MAKE) eco-signoff
-	@echo "SIGNOFF CHAIN PASS base, fix and 800 MHz round"
+	$(MAKE) signoff-900
+	@echo "SIGNOFF CHAIN PASS base, fix, 800 MHz round and 900 MHz grade"
 
 # PICTURE
 # doc/omu_routed.png is this picture of the fixed base, cut down to 900 pixels and 64 colours.

@@ -29,7 +29,7 @@ set groups {
     calib             {pin u_calib.*}
     peak_lane         {pin g_lane*}
     record_out        {pin u_record_out.*}
-    other             {pin *}
+    other             {pin */D}
 }
 set seen [dict create]
 puts [format "GROUP %-18s %8s %6s %s" group slack ends worst]

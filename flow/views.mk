@@ -1,19 +1,21 @@
 # HAND-OFF VIEWS
-# The two databases that are handed over, the base with the metal-only fix at 770 MHz and the 800 MHz round on it,
-# each get a folder of views. The views are taken from the databases as they stand and never rebuild them, so
-# build them first (make fix, make eco).
+# The databases that are handed over, the base with the metal-only fix at 770 MHz, the 800 MHz round on it and
+# the 900 MHz grade, each get a folder of views. The views are taken from the databases as they stand and never
+# rebuild them, so build them first (make fix, make eco, make g900-finish).
 FIX ?= build/fix
 VIEWS ?= $(FIX)/views
 VIEW_CORNERS = SS TT FF
 VIEW_THREADS ?= 4
 VIEW_PORT ?= rec_valid
 
-# eco/fix.mk and eco/eco.mk are read after this file, so their folders are set here as well. The name of its last round is only
+# eco/fix.mk, eco/eco.mk and flow/grade.mk are read after this file, so their folders are set here as well. The name of its last round is only
 # known once that file is read, so the ECO database is named in recipes alone.
 ECO ?= build/eco
 ECO_VIEWS ?= $(ECO)/views
+G900 ?= build/g900
+G900_VIEWS ?= $(G900)/views
 
-.PHONY: views views-fix views-eco views-check-bad
+.PHONY: views views-fix views-eco views-900 views-check-bad
 
 # Arguments: views folder, database, name of files and libraries, corner, constraints, view, log.
 define view_session
@@ -55,6 +57,7 @@ endef
 
 $(eval $(call database_views,$(VIEWS),$(FIX)/round/final,omu,constraints/func.sdc))
 $(eval $(call database_views,$(ECO_VIEWS),$$(ECO_FINAL),omu_eco,$(ECO)/func.sdc))
+$(eval $(call database_views,$(G900_VIEWS),$(G900)/late/final,omu_900,$(G900)/func.sdc))
 
 # The Liberty views of one database are checked together, slowest corner first, so that the clock-to-output can
 # be compared between corners.
@@ -66,7 +69,11 @@ views-eco: $(omu_eco_views)
 	$(PYTHON) flow/check_views.py --name omu_eco --port $(VIEW_PORT) $(omu_eco_libraries)
 	ls -l $(ECO_VIEWS)
 
-views: views-fix views-eco
+views-900: $(omu_900_views)
+	$(PYTHON) flow/check_views.py --name omu_900 --port $(VIEW_PORT) $(omu_900_libraries)
+	ls -l $(G900_VIEWS)
+
+views: views-fix views-eco views-900
 
 # Must fail: the 770 MHz database's check with the slow view given again in place of the fast one, as a fast view that took
 # the slow corner's clock-to-output would look.
