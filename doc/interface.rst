@@ -67,7 +67,7 @@ reads 0. Writes to read-only registers are ignored.
 An access to a core register waits (``apb_pready`` low) for a request and acknowledge handshake across
 the clocks. Counting the pclk edge that samples the setup phase as edge 0, the core raises its
 acknowledge at the fourth clk_core edge after edge 0, and ``apb_pready`` rises at the second pclk edge
-after the first one that follows the acknowledge. With clk_core at 770 or 800 MHz and pclk at 100 MHz,
+after the first one that follows the acknowledge. With clk_core at 770, 800 or 900 MHz and pclk at 100 MHz,
 four clk_core cycles are shorter than one pclk cycle, so ``apb_pready`` rises at edge 3 for every phase
 of the two clocks: the access has exactly three wait states and takes five pclk cycles with its setup
 phase. An access whose setup phase directly follows the end of another core access, with no idle pclk
@@ -143,7 +143,7 @@ Requests that meet
                                                pclk edge after clk_core edge 3 after
                                                ``rst_core_n`` falls (sixth after an access
                                                cut short) and the fourth pclk edge after
-                                               ``rst_core_n`` rises (770 or 800 MHz)
+                                               ``rst_core_n`` rises (770, 800 or 900 MHz)
    access that ends with ``apb_pslverr`` at a  no effect, but a calibration entry already
    core reset                                  written stays
    two core resets                             ``rst_core_n`` high for at least six pclk

@@ -58,7 +58,7 @@ in cycle t0 + 8 + c, the subpixel position leaves the divider in t0 + 13 + c, an
 leave the calibration in t0 + 19 + c. L is 22, below the limit of 26.
 
 Throughput is one profile per 16,384 cycles (32 x 512 beats with no gap): 47,000 profiles/s at
-770 MHz and 48,800 at 800 MHz. Gaps between rows and between profiles are legal.
+770 MHz, 48,800 at 800 MHz and 54,932 at 900 MHz. Gaps between rows and between profiles are legal.
 
 Profile framing
 ---------------
@@ -301,7 +301,7 @@ after each of these:
 
 Counting the first pclk edge after that clk_core edge as pclk edge 1, an access whose setup phase is sampled
 at pclk edge 3 or later is served normally, and one sampled at pclk edge 2 ends with ``apb_pslverr``. With
-clk_core at 770 or 800 MHz and pclk at 100 MHz, four clk_core cycles are shorter than a pclk cycle, so
+clk_core at 770, 800 or 900 MHz and pclk at 100 MHz, four clk_core cycles are shorter than a pclk cycle, so
 clk_core edge 4 after A2 always comes before A3. The first access served normally is then the one sampled at
 A5, or at A6 where the reset cut short an access whose request was up at A2, and never one sampled before
 the third or fourth pclk edge after ``rst_core_n`` rises. An access sampled at A1 or A2 raises its request
@@ -329,7 +329,7 @@ A core access in flight when ``rst_core_n`` falls ends as follows, with edge 3 c
   ends normally only where its acknowledge reached pclk before the reset did.
 - A register access ends normally if pclk has sampled the core's acknowledge before edge 3, and a read
   then returns the value from before the reset. Otherwise the access ends with ``apb_pslverr`` and
-  reads 0. With clk_core at 770 or 800 MHz and pclk at 100 MHz, the access ends normally exactly when
+  reads 0. With clk_core at 770, 800 or 900 MHz and pclk at 100 MHz, the access ends normally exactly when
   edge 3 comes after the first pclk edge that follows the one that samples its setup phase. A write that
   ends normally took effect before the reset, which then returns the register to its reset value.
 - An access that ends with ``apb_pslverr`` has changed nothing but a table entry written as above. A
@@ -357,7 +357,8 @@ Clocks, test and power
    ========== ========= ============================================ ===========================
    clock      port      period                                        domain
    ========== ========= ============================================ ===========================
-   clk_core   clk_core  1.2987 ns (770 MHz base), 1.25 ns (800 MHz)   all datapaths
+   clk_core   clk_core  1.2987 ns (770 MHz base), 1.25 ns (800 MHz),  all datapaths
+                        1.1111 ns (900 MHz speed grade)
    pclk       pclk      10 ns                                         APB slave, asynchronous
    ========== ========= ============================================ ===========================
 
@@ -490,3 +491,108 @@ from one chain flop's QN to the next one's SI is cut and routed through the spar
 enable moves to the ``scan_en`` net. The chain then grows by one flop and one inversion, which the test
 program's chain description must follow; the scan shift check traces chains from the netlist. Unused spares
 stay off the chains, and the shift check names any spare scan flop that is clocked but on no chain.
+
+Speed grade at 900 MHz
+----------------------
+
+The 900 MHz grade is the fixed base (the frozen RTL with the reset fix of the hand-off databases) implemented
+again from synthesis with clk_core at 1.1111 ns. It keeps the function, the cycle counts and the outline:
+L stays 22 cycles, a profile takes 16,384 cycles, so the grade runs 54,932 profiles/s, and the die, every
+pin's edge, layer and place, and the spare-cell rules are the base's. pclk, the shift mode at 10 ns, the
+port budgets as shares of the period, the uncertainties and the 5% derate stay as in the base.
+
+We take the budget of a register-to-register path at the slow corner (SS, 0.63 V, 100 C) from the base's
+layout and the grade's first placement.
+
+.. table:: Cycle budget of a register-to-register path at SS (ps)
+
+   ======================================================== ========== ==========
+   item                                                     770 MHz    900 MHz
+   ======================================================== ========== ==========
+   period                                                   1298.7     1111.1
+   setup uncertainty                                        38         38
+   skew bound of the tree (``-max_skew``)                   30         30
+   derate on the clock paths below their common point       15         15
+   clock to QN of a scan flip-flop (SDFHx1, derated)        75         75
+   setup of a scan flip-flop                                33         33
+   left for logic and wires (derated by 5%)                 1108       920
+   ======================================================== ========== ==========
+
+The divergent part of the two clock paths is taken as 150 ps of the tree's 350 ps latency, derated 5% late
+and 5% early. A path into a memory pays the memory's setup of 50 ps in place of the flip-flop's, and a path
+out of one starts 240 ps after the clock (218 ps clock to output, derated 10%), which leaves 760 ps.
+
+.. table:: Port budgets at 1.1111 ns, counted from the mean clock arrival at the registers (ps)
+
+   ================================ ======= ============== ===========================================
+   ports                            share   external       left inside, after the 38 ps uncertainty
+   ================================ ======= ============== ===========================================
+   ``pix_``, ``col_`` inputs        45%     500            573 to the first register's setup
+   ``pt_``, ``rec_`` outputs        50%     556            518 from the clock edge to the pin
+   ``rec_ready`` input              50%     556            518
+   ``apb_`` (pclk)                  40%     4,000          5,962
+   ``scan_`` in func mode           40%     444            629
+   ================================ ======= ============== ===========================================
+
+The grade must find about 190 ps on each of the base's longest paths, 15% of their logic. The base reaches
+its 1.2987 ns with synthesis choosing mostly RVT cells (69% of the synthesized cells, SLVT 2%), so the
+threshold voltage is the first resource: LVT is free in the grade and SLVT is allowed up to 32% of the
+instances. Synthesis runs at 1.1111 ns with every threshold offered, and the repairs after placement, after
+the tree and at global routing work at the grade's period, as in the base's flow.
+
+The routed fixed base, timed at 1.1111 ns with its own extraction and the tree's latencies, gives the paths
+to be won back. The same groups on the grade's first placement show where synthesis and repair at the
+grade's period take them (run record "900 MHz speed grade").
+
+.. table:: Worst setup slack by group of endpoints at SS, 1.1111 ns (ps)
+
+   ================================== ============ ============ ============ ==========
+   endpoints                          fixed base,  grade,       grade,       grade,
+                                      routed       global       detailed     routed
+                                                   placement    placement
+   ================================== ============ ============ ============ ==========
+   state banks, ``wd_in``             -141.5       +138.6       +264.6       +107.5
+   ``u_feature`` pipeline stages      -140.5       -235.5       +50.4        +36.8
+   other registers (``D``)            -113.0       +70.0        +58.8        +69.6
+   peak lanes                         -104.8       +124.5       +109.7       +69.4
+   ``u_centroid``                     -102.3       +2.3         +94.9        +44.6
+   ``u_label``                        -69.9        +15.0        +70.7        +77.9
+   ``u_feature`` entries and flags    -50.7        +68.9        +52.7        +69.4
+   ``u_calib``                        -43.8        +112.2       +159.8       +144.2
+   ``rec_`` ports                     -9.6         +138.9       +152.2       +57.8
+   ``scan_out`` (func mode)           +121.5       not buffered +180.9       +169.7
+   ``pt_`` ports                      +191.9       +243.2       +156.9       +192.7
+   ================================== ============ ============ ============ ==========
+
+The placements are timed with an ideal clock and the routed layouts with the tree. With the port budgets
+counted from the ideal clock edge while the registers see the tree's latency, the fixed base's ports read
+about 300 ps worse (``scan_out`` -176.9, ``pt_height`` -106.5, ``rec_valid`` -77.6); the constraints count
+them from the mean arrival once the tree stands, and then they meet.
+
+How each unit meets the budget:
+
+- Peak search lanes. The state banks' read-modify-write is the base's worst group at 1.1111 ns. Synthesis at
+  the grade's period and LVT cells on the path bring the logic before ``wd_in`` within the budget of a
+  memory write. The banks keep their places, facing their lane's pin channel.
+- Centroid and calibration. The divider's remainder steps and the cubic correction keep their stages of
+  the data-flow table and meet with faster cells alone.
+- Feature pipeline. The moment products and sums (``stage5_*_part``, ``stage3_a*``) are adder trees of
+  about 27 cells from a register to the next. They meet once repair gives their carry cells LVT and SLVT,
+  so no stage is added, which keeps the record timing and L.
+- Labeling. The decision loop is one cycle by design (one label decision per cycle with no stall), so it
+  cannot be pipelined. Its logic meets with faster cells alone.
+- Output registers and ports. ``pt_`` and ``rec_`` leave from registers beside the east pins through the
+  port buffers. ``scan_out`` in func mode is driven by the last flip-flop of each chain through its port
+  buffer.
+- Clock tree. The base's tree settings serve, with the memory clock pins on leaf buffers beside the
+  registers that talk to them. The crossing rule of the fix is measured again on the grade's layout: the two
+  crossings into clk_core must differ by less than half the grade's period (556 ps) at both corners, and the
+  crossing bench runs at 1.1111 ns with a skew of one period less the 200 ps window.
+- Floorplan, grid and macros. The grade takes the base's die and pins from the base's floorplan and fails
+  if any pin differs; with the same core the macro places and the grid come out as the base's. The grade's
+  cells take 57% of the core after routing, as the base's do.
+
+No RTL change is needed, since no stage misses at the first placement after repair. Should a later path
+report show a stage whose logic misses the period at SLVT, that stage would be retimed by a patch on the
+grade's copy of the RTL, named with its report, keeping L, the cycle count and every output; the base, the
+fix and the 800 MHz round keep the frozen RTL.
