@@ -1,20 +1,20 @@
 name,figure,value
 omu,bench_point_latency,22
 omu,bench_profile_cycles,16384
-omu,cell_area_um2,11732.2
+omu,cell_area_um2,11883.1
 omu,core_area_um2,69124.2
 omu,die_area_um2,71424.2
 omu,excepted_endpoints,304
 omu,exceptions,18
-omu,hold_slack_ns,0.008801
+omu,hold_slack_ns,0.008907
 omu,max_delays_ns,11.2987
 omu,period_ns,1.2987
 omu,point_latency_spread,0
-omu,power_mw,108.358
-omu,setup_slack_ns,0.055264
+omu,power_mw,108.405
+omu,setup_slack_ns,0.053133
 omu,synth_cells,63190
 omu,timed_endpoints,64036
-omu,wire_length_um,581684
+omu,wire_length_um,587634
 omu_eco,bench_point_latency,22
 omu_eco,bench_profile_cycles,16384
 omu_eco,cell_area_um2,11883.1
