@@ -60,10 +60,26 @@ proc near_memory {x y} {
     }
     return 0
 }
+proc in_halo {x y {clearance 0.0}} {
+    global memory_boxes macro_halo
+    set margin [expr {$macro_halo + $clearance}]
+    foreach box $memory_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} { return 1 }
+    }
+    return 0
+}
+
+# Global placement can leave a register in a memory's halo, where legalization will not keep it, so such a
+# register shows no room for a flop and is passed over. Settings may ask for spare_room microns beside the halos
+# as well, and where free rows count (below), a point of them with that room serves too.
+if {![info exists spare_room]} { set spare_room 0.0 }
+set roomy {}
 proc snap {reason x y} {
-    global registers snap_moves
+    global registers roomy snap_moves spare_room
     set nearest 1e9
-    foreach register $registers {
+    foreach register [concat $registers $roomy] {
+        if {[in_halo {*}[lrange $register 1 2] $spare_room]} continue
         set distance [expr {hypot([lindex $register 1] - $x, [lindex $register 2] - $y)}]
         if {$distance < $nearest} {
             set nearest $distance
@@ -141,6 +157,23 @@ foreach {group count patterns} $spare_risks {
     puts "SPARES risk group $group: [llength $members] registers, $count clusters"
 }
 
+# FREE ROWS
+# Repair buffers long nets later, also across rows that held no logic at global placement. Where the settings
+# give spare_free_step, points on a grid of that step over the rows outside the memories and their halos count as
+# logic for the reach, so that such buffers find a cluster too.
+if {[info exists spare_free_step]} {
+    set free 0
+    for {set x [expr {$origin_x + $spare_free_step / 2}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $spare_free_step}]} {
+        for {set y [expr {$origin_y + $spare_free_step / 2}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $spare_free_step}]} {
+            if {[in_halo $x $y]} continue
+            lappend logic [list $x $y]
+            incr free
+            if {![in_halo $x $y $spare_room]} { lappend roomy [list free $x $y] }
+        }
+    }
+    puts "SPARES $free points of free rows count as logic, every $spare_free_step um"
+}
+
 # REACH
 # Logic that no cluster reaches within the insertion distance, at the edges of the memories or in thin channels,
 # gets a cluster at the centroid of the logic around its farthest cell, until every cell is in reach.
@@ -164,7 +197,7 @@ set reach_clusters 0
 while {1} {
     lassign [farthest_cell $logic $centers] farthest where
     if {$farthest <= $spare_place_reach} break
-    if {[incr reach_clusters] > 20} { error "SPARES logic still lies [format %.1f $farthest] um from the nearest cluster" }
+    if {[incr reach_clusters] > 40} { error "SPARES logic still lies [format %.1f $farthest] um from the nearest cluster" }
     set around [lmap point $logic {
         expr {hypot([lindex $point 0] - [lindex $where 0], [lindex $point 1] - [lindex $where 1]) <= $spare_place_reach / 2.0
             ? $point : [continue]}
