@@ -374,7 +374,7 @@ def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None):
     plain = {name for name, (master, *_) in placed["components"].items()
              if master.startswith("DFF") and name not in spares}
     for name in plain:
-        checker.expect(re.search(r"(^|\.)stage[12](\\?\[\d+\\?\])?\$", name) is not None,
+        checker.expect(re.search(r"(^|\.)stage[123](\\?\[\d+\\?\])?\$", name) is not None,
                        f"{unescape(name)} is a plain flop that is no synchronizer stage")
 
     def driver(net):
@@ -407,7 +407,7 @@ def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None):
     scan = {name for name, (master, *_) in placed["components"].items()
             if master.startswith("SDFH") and (name not in spares or name in used)}
     for name in scan:
-        checker.expect(re.search(r"(^|\.)stage[12](\\?\[\d+\\?\])?\$", name) is None,
+        checker.expect(re.search(r"(^|\.)stage[123](\\?\[\d+\\?\])?\$", name) is None,
                        f"synchronizer stage {unescape(name)} is on a scan chain")
     loads = defaultdict(list)
     for net, members in placed["nets"].items():

@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavour]} continue
     set name [$inst getName]
-    if {[regexp {(^|\.)stage[12](\\?\[[0-9]+\\?\])?\$} $name]} {
+    if {[regexp {(^|\.)stage[123](\\?\[[0-9]+\\?\])?\$} $name]} {
         incr kept
         continue
     }
