@@ -62,7 +62,7 @@ g900-skew: g900-finish flow/crossing_skew.tcl
 g900-skew-bad: g900-finish flow/crossing_skew.tcl
 	! OMU_CORRUPT=1 $(G900_SKEW) > $(G900)/late/skew_bad.log 2>&1
 	grep -E '^SKEW (slow|fast) .*skew' $(G900)/late/skew_bad.log
-	grep -q '^SKEW the two crossings differ' $(G900)/late/skew_bad.log
+	grep -q 'SKEW the two crossings differ' $(G900)/late/skew_bad.log
 
 g900-checks: g900-finish
 	status=0; \
