@@ -119,6 +119,20 @@ class Library:
                 for pin in bus.children("pin"):
                     self.pins[pin.arguments[0]] = pin
 
+    def minimum_period(self, clock):
+        """The largest minimum_period constraint that the view states for a clock pin, or None."""
+        periods = []
+        for timing in self.pins[clock].children("timing"):
+            if timing.attributes.get("timing_type") != "minimum_period":
+                continue
+            for kind in ("rise_constraint", "fall_constraint"):
+                for table in timing.children(kind):
+                    values = table.attributes.get("values")
+                    words = values if isinstance(values, list) else [values]
+                    periods += [float(number) for word in words for number in str(word).replace('"', "").split(",")
+                                if number.strip()]
+        return max(periods) if periods else None
+
     def clock_to_output(self, port, load):
         """Late clock-to-output of a port at zero clock transition: the slower of rise and fall, and the clock."""
         worst = None
@@ -191,6 +205,8 @@ def main():
     parser.add_argument("--name", required=True, help="library name before the corner")
     parser.add_argument("--port", default="rec_valid", help="output whose clock-to-output is printed")
     parser.add_argument("--load", type=float, default=10.0, help="output load in fF")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=PS",
+                        help="the clock's minimum period in every view must not exceed PS")
     parser.add_argument("libraries", nargs="+", help="slowest corner first")
     arguments = parser.parse_args()
 
@@ -209,6 +225,16 @@ def main():
         for clock in CLOCKS:
             print(f"VIEWS {clock} clock tree delay: " + ", ".join(
                 f"{library.name} {library.insertion(clock):.1f} ps" for library in libraries))
+        for setting in arguments.period:
+            clock, limit = setting.split("=")
+            periods = [library.minimum_period(clock) for library in libraries]
+            if None in periods:
+                failures.append(f"a view states no minimum period for {clock}")
+                continue
+            print(f"VIEWS {clock} minimum period: " + ", ".join(
+                f"{library.name} {period:.1f} ps" for library, period in zip(libraries, periods)) + f" (at most {limit})")
+            if max(periods) > float(limit):
+                failures.append(f"{clock} needs {max(periods):.1f} ps, more than the period of {limit} ps")
         outputs = [port for port, pin in libraries[0].pins.items() if pin.attributes.get("direction") == "output"]
         if arguments.port not in outputs:
             failures.append(f"output {arguments.port} is not in {libraries[0].path}")

@@ -60,25 +60,27 @@ $(eval $(call database_views,$(ECO_VIEWS),$$(ECO_FINAL),omu_eco,$(ECO)/func.sdc)
 $(eval $(call database_views,$(G900_VIEWS),$(G900)/late/final,omu_900,$(G900)/func.sdc))
 
 # The Liberty views of one database are checked together, slowest corner first, so that the clock-to-output can
-# be compared between corners.
+# be compared between corners. Each view must allow the clock periods of its database.
 views-fix: $(omu_views)
-	$(PYTHON) flow/check_views.py --name omu --port $(VIEW_PORT) $(omu_libraries)
+	$(PYTHON) flow/check_views.py --name omu --port $(VIEW_PORT) --period clk_core=1298.7 --period pclk=10000 $(omu_libraries)
 	ls -l $(VIEWS)
 
 views-eco: $(omu_eco_views)
-	$(PYTHON) flow/check_views.py --name omu_eco --port $(VIEW_PORT) $(omu_eco_libraries)
+	$(PYTHON) flow/check_views.py --name omu_eco --port $(VIEW_PORT) --period clk_core=1250.0 --period pclk=10000 $(omu_eco_libraries)
 	ls -l $(ECO_VIEWS)
 
 views-900: $(omu_900_views)
-	$(PYTHON) flow/check_views.py --name omu_900 --port $(VIEW_PORT) $(omu_900_libraries)
+	$(PYTHON) flow/check_views.py --name omu_900 --port $(VIEW_PORT) --period clk_core=1111.1 --period pclk=10000 $(omu_900_libraries)
 	ls -l $(G900_VIEWS)
 
 views: views-fix views-eco views-900
 
 # Must fail: the 770 MHz database's check with the slow view given again in place of the fast one, as a fast view that took
-# the slow corner's clock-to-output would look.
+# the slow corner's clock-to-output would look, and its views judged against the 900 MHz grade's period.
 views-check-bad: $(omu_libraries)
 	! $(PYTHON) flow/check_views.py --name omu $(VIEWS)/omu_SS.lib $(VIEWS)/omu_TT.lib $(VIEWS)/omu_SS.lib \
 		> $(VIEWS)/work/check_bad.log 2>&1
 	cat $(VIEWS)/work/check_bad.log
 	grep -q '^VIEWS FAIL .*clock-to-output' $(VIEWS)/work/check_bad.log
+	! $(PYTHON) flow/check_views.py --name omu --period clk_core=1111.1 $(omu_libraries) > $(VIEWS)/work/check_period_bad.log 2>&1
+	grep '^VIEWS FAIL clk_core needs' $(VIEWS)/work/check_period_bad.log
