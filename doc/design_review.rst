@@ -127,3 +127,49 @@ Findings against the first version of the spare-cell plan, and how each was sett
   reset synchronizers; the spare ties' fanout warnings of the repair tool hide any warning about the
   design's own ties; the reach is given in microns, not in delay (about 31 ps one way for 35 um at the slow
   corner by the review's estimate).
+
+Review for release 1.2
+----------------------
+
+The plan of the 900 MHz grade (specification, "Speed grade at 900 MHz") was read by a reviewer who had no
+part in it, with the grade's first routed layout, its logs and the routed fixed base, and with timing runs
+and a crossing bench run of the reviewer's own.
+
+.. table::
+
+   == ======== ========================================================== ========================================== =========================
+   id severity failing case                                               fix                                        covered by
+   == ======== ========================================================== ========================================== =========================
+   G1 high     The first routed grade broke the spare rules: a repair     A center moves only to a register outside  floorplan and scan check
+               buffer stood 44.0 um from the nearest cluster (limit 35),  the halos; the grade counts free rows as   on the grade (late
+               and the three flops of one cluster stood 26 um from its    logic for the reach and asks for 4 um of   checks of
+               center (limit 15), which lay in the 1.2 um between the     room beside the halos                      ``make signoff-900``)
+               calibration and colour memories' halos
+   G2 medium   The third stage of the fix's acknowledgement synchronizer  The scan swap and the floorplan and scan   floorplan and scan
+               (``offline_sync.g_third.stage3``) became a scan flop on    check know stage 3; the check fails on     check, and its run on
+               a clk_core chain, against "Clocks, test and power"         the first grade's layout                   the first layout
+   G3 medium   The plan gives no power or drop figure, while the grade    The sign-off's power and drop figures of   sign-off ``power`` and
+               has more LVT and SLVT: the grid-planning estimate reads    the grade stand in the run record and the  ``ir`` of the grade
+               3.55% on VDD and 4.74% on VSS against the base's 3.09%     integration notes
+               and 3.24%
+   G4 low      The must-fail run of the skew check looked for its error   The pattern matches the message anywhere   ``g900-skew-bad``
+               message at the start of a line, where the layout tool      in the line
+               puts a prefix, so it could never pass
+   G5 low      The skew check read each crossing from its launching       Each crossing counts the launch flop's     ``g900-skew``
+               clock pin, without the clock latencies on either side; a   and the first stage's clock arrivals
+               layout with the two first stages on different leaves
+               would have escaped
+   G6 low      The grade's Liberty views state a clk_core minimum         The view check fails when a view's         ``make views`` and
+               period (1,074.2 ps at SS on the first layout) that no      minimum period exceeds its database's      ``views-check-bad``
+               check compares with 1.1111 ns                              period
+   G7 low      Figures of the plan: the base misses 1.1111 ns by 141.5    Corrected                                  the specification
+               ps, not about 190; a memory's clock to output reaches 227
+               ps (250 derated); a calibration command's 2,100 cycles are
+               about 235 pclk cycles at 900 MHz
+   == ======== ========================================================== ========================================== =========================
+
+Held, by the reviewer's runs: the die, the 300 pins and the 21 macro places equal the base's; setup +36.9 ps
+at SS and hold +10.2 ps at FF (memory ``wd_in`` hold +10.4 ps at FF) on the first layout; the crossing
+bench at 1.1111 ns with 911 ps of skew (40,000 resets, no miss); the reset rules' cycle counts at 900 MHz;
+54,932 profiles/s; the port budget arithmetic.
+

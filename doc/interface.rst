@@ -113,7 +113,7 @@ A write of 1 to ``CAL_COMMAND`` writes ``CAL_WORD0`` to ``CAL_WORD2`` into entry
 reads the entry into ``CAL_WORD0`` to ``CAL_WORD2``; a 3 writes them into all 2,048 entries. A write or
 read then adds 1 to ``CAL_INDEX`` (modulo 2,048). Any other value is ignored. The table is used in every
 point window, so a command waits for the idle window: the APB access ends only when the command is
-done, which can take up to about 2,100 clk_core cycles for a write or read (about 280 pclk cycles) and
+done, which can take up to about 2,100 clk_core cycles for a write or read (about 275 pclk cycles at 770 MHz and 235 at 900 MHz) and
 2,048 more for a fill. A command never disturbs a point window: a waiting command gets the table in
 cycle t0 + 2059, after the window's last table read. Points of a profile use the table as it stands at
 that profile's column 0. A core reset drops a command that is still waiting, and the table keeps the

@@ -520,7 +520,8 @@ layout and the grade's first placement.
 
 The divergent part of the two clock paths is taken as 150 ps of the tree's 350 ps latency, derated 5% late
 and 5% early. A path into a memory pays the memory's setup of 50 ps in place of the flip-flop's, and a path
-out of one starts 240 ps after the clock (218 ps clock to output, derated 10%), which leaves 760 ps.
+out of one starts up to 250 ps after the clock (218 to 227 ps clock to output, derated 10%), which leaves
+about 745 ps.
 
 .. table:: Port budgets at 1.1111 ns, counted from the mean clock arrival at the registers (ps)
 
@@ -534,7 +535,7 @@ out of one starts 240 ps after the clock (218 ps clock to output, derated 10%), 
    ``scan_`` in func mode           40%     444            629
    ================================ ======= ============== ===========================================
 
-The grade must find about 190 ps on each of the base's longest paths, 15% of their logic. The base reaches
+The routed fixed base misses 1.1111 ns by up to 141.5 ps, about 13% of the logic of its longest paths. It reaches
 its 1.2987 ns with synthesis choosing mostly RVT cells (69% of the synthesized cells, SLVT 2%), so the
 threshold voltage is the first resource: LVT is free in the grade and SLVT is allowed up to 32% of the
 instances. Synthesis runs at 1.1111 ns with every threshold offered, and the repairs after placement, after
