@@ -535,10 +535,10 @@ about 745 ps.
    ``scan_`` in func mode           40%     444            629
    ================================ ======= ============== ===========================================
 
-The routed fixed base misses 1.1111 ns by up to 141.5 ps, about 13% of the logic of its longest paths. It reaches
-its 1.2987 ns with synthesis choosing mostly RVT cells (69% of the synthesized cells, SLVT 2%), so the
-threshold voltage is the first resource: LVT is free in the grade and SLVT is allowed up to 32% of the
-instances. Synthesis runs at 1.1111 ns with every threshold offered, and the repairs after placement, after
+The routed fixed base misses 1.1111 ns by up to 141.5 ps, about 13% of the logic of its longest paths.
+It reaches its 1.2987 ns with synthesis choosing mostly RVT cells (69% of the synthesized cells, SLVT 2%),
+so the threshold voltage is the first resource: LVT is free in the grade and SLVT is allowed up to 32% of
+the instances. Synthesis runs at 1.1111 ns with every threshold offered, and the repairs after placement, after
 the tree and at global routing work at the grade's period, as in the base's flow.
 
 The routed fixed base, timed at 1.1111 ns with its own extraction and the tree's latencies, gives the paths
