@@ -70,16 +70,15 @@ proc in_halo {x y {clearance 0.0}} {
     return 0
 }
 
-# Global placement can leave a register in a memory's halo, where legalization will not keep it, so such a
-# register shows no room for a flop and is passed over. Settings may ask for spare_room microns beside the halos
-# as well, and where free rows count (below), a point of them with that room serves too.
-if {![info exists spare_room]} { set spare_room 0.0 }
+# Global placement can leave a register in a memory's halo or in a channel too narrow for a flop. Where the
+# settings give spare_room, a register within that many microns of a halo is passed over, and where free rows
+# count (below), a point of them with that room serves too. The base's settings give none.
 set roomy {}
 proc snap {reason x y} {
     global registers roomy snap_moves spare_room
     set nearest 1e9
     foreach register [concat $registers $roomy] {
-        if {[in_halo {*}[lrange $register 1 2] $spare_room]} continue
+        if {[info exists spare_room] && [in_halo {*}[lrange $register 1 2] $spare_room]} continue
         set distance [expr {hypot([lindex $register 1] - $x, [lindex $register 2] - $y)}]
         if {$distance < $nearest} {
             set nearest $distance
@@ -168,7 +167,7 @@ if {[info exists spare_free_step]} {
             if {[in_halo $x $y]} continue
             lappend logic [list $x $y]
             incr free
-            if {![in_halo $x $y $spare_room]} { lappend roomy [list free $x $y] }
+            if {[info exists spare_room] && ![in_halo $x $y $spare_room]} { lappend roomy [list free $x $y] }
         }
     }
     puts "SPARES $free points of free rows count as logic, every $spare_free_step um"
