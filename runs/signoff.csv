@@ -15,6 +15,23 @@ omu,setup_slack_ns,0.053133
 omu,synth_cells,63190
 omu,timed_endpoints,64036
 omu,wire_length_um,587634
+omu_900,bench_point_latency,22
+omu_900,bench_profile_cycles,16384
+omu_900,cell_area_um2,11912.2
+omu_900,core_area_um2,69124.2
+omu_900,die_area_um2,71424.2
+omu_900,excepted_endpoints,308
+omu_900,exceptions,18
+omu_900,hold_slack_ns,0.009517
+omu_900,max_delays_ns,11.1111
+omu_900,period_ns,1.1111
+omu_900,point_latency_spread,0
+omu_900,power_mw,118.109
+omu_900,profiles_per_s,54932.2
+omu_900,setup_slack_ns,0.053323
+omu_900,synth_cells,64269
+omu_900,timed_endpoints,64042
+omu_900,wire_length_um,585766
 omu_eco,bench_point_latency,22
 omu_eco,bench_profile_cycles,16384
 omu_eco,cell_area_um2,11883.1
