@@ -3,9 +3,11 @@ Integration notes
 
 The OMU is one hard block, instantiated four times in the vision SoC, one per laser camera. Each copy is
 placed with its west edge towards the sensor receiver and its east edge towards the ejector scheduler.
-Two layouts of the block are handed over, each as the same set of views. The first is the base, closed at
+Three layouts of the block are handed over, each as the same set of views. The first is the base, closed at
 1.2987 ns, with the metal-only fix of the core reset made from its spare cells. The second is the 800 MHz
-round on it, which swaps thresholds to reach 1.25 ns without moving a cell or a wire.
+round on it, which swaps thresholds to reach 1.25 ns without moving a cell or a wire. The third is the
+900 MHz speed grade, a layout of its own at 1.1111 ns with the same function, die and pins, which takes the
+same place in the SoC's floorplan as the other two.
 
 Clocks
 ------
@@ -15,7 +17,8 @@ Clocks
    ========== ============ ========================================= ==========================================
    clock      pin (edge)   period                                    notes
    ========== ============ ========================================= ==========================================
-   clk_core   west         1.2987 ns base, 1.25 ns after the ECO     all datapaths; the tree starts at the pin
+   clk_core   west         1.2987 ns base, 1.25 ns after the ECO,    all datapaths; the tree starts at the pin
+                           1.1111 ns speed grade
    pclk       south        10 ns                                     APB; asynchronous to clk_core
    ========== ============ ========================================= ==========================================
 
@@ -24,7 +27,10 @@ The block's tree starts at each clock pin, and its insertion delay at each corne
 views as the clock pin's clock tree path. The SoC balances its own tree to the block pin against that
 delay. The block's constraints hold 38 ps of setup and 8 ps of hold uncertainty on each clock, and any
 jitter or skew at the pin beyond that must be covered by the SoC's own margins. The views also carry the
-minimum pulse width at each clock pin.
+minimum pulse width and the minimum period at each clock pin, and the view check of ``make views`` fails
+when a view's minimum period exceeds its layout's clock period. The grade's views are the only ones that
+allow clk_core at 1.1111 ns; the base's views need 1,252.6 ps at SS and the 800 MHz round's 1,230.0 ps, so
+the SoC must take the grade's layout for a 900 MHz part.
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The two clocks are never timed against each
 other. Every crossing goes through a two-flop synchronizer or is held stable by a handshake, and carries a
@@ -79,7 +85,7 @@ The block runs from one supply of 0.7 V. The SoC feeds the block's M9 straps fro
 must stay within 3% of the supply per rail, and this 3% is the block's share of the chip's drop budget.
 In the release runs of 1.1 (run record "Release runs of the base and the ECO", section "Release 1.1") the
 block took 1.63% (11.4 mV) on its worst rail at 770 MHz, with and without the fix, and 1.68% (11.8 mV) at
-800 MHz. Both are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
+800 MHz. The 900 MHz grade took 1.84% (12.9 mV) in its record run (run record "900 MHz speed grade"). Both are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
 block's, so the SoC must keep its share within what remains of the chip's budget after the block's 3%.
 
 The memories' power in the sign-off has two parts. Their Liberty views carry some internal power of their
@@ -100,8 +106,8 @@ estimate for each instance on top:
 In the release run of the base the memories came to 95.4 mW, so 48.4 mW from their views and the 47 mW
 above, and 97.1 mW at 800 MHz. The views are the platform's stand-ins, not characterized memories, and the 47 mW are estimates, so
 both parts are estimates. Because the two parts may describe the same power twice, the memories' share, the
-block's total (108.4 mW for the base, 108.4 mW with the fix and 110.7 mW after the 800 MHz round, all
-at TT) and the drops above, which the same currents drive, most likely err high.
+block's total (108.4 mW for the base, 108.4 mW with the fix, 110.7 mW after the 800 MHz round and
+118.1 mW for the 900 MHz grade, with 103.0 mW in its memories, all at TT) and the drops above, which the same currents drive, most likely err high.
 
 Test
 ----
@@ -129,8 +135,15 @@ rewiring and sets it again, and routes only the nets whose pins changed. No cell
 fix round of this release (``eco/fix.tcl``) is the pattern to follow; its sign-off configuration freezes the
 base's layers and lists the spare flops that join the clock tree.
 
-The clusters stand as the spare cell stage placed them on the frozen RTL (the list ``build/flow/spares.txt``
-that the stage writes; legalization moves a cell at most 15 um from its cluster's center):
+The 900 MHz grade is a layout of its own and carries 60 clusters, 1,080 cells, of the same mix: 34 by bin,
+10 over the risk units and 16 for reach, more than the base because its settings count the free rows as
+logic for the reach (specification, "Speed grade at 900 MHz"). Its list is ``build/g900/flow/spares.txt``,
+written by the same stage; none of its spares is used. A fix of the base does not carry over to the grade
+cell for cell, since the clusters stand elsewhere.
+
+The base's clusters stand as the spare cell stage placed them on the frozen RTL (the list
+``build/flow/spares.txt`` that the stage writes; legalization moves a cell at most 15 um from its
+cluster's center):
 
 .. table:: Spare clusters
 
@@ -195,9 +208,10 @@ that the stage writes; legalization moves a cell at most 15 um from its cluster'
 Views
 -----
 
-``make views`` writes the views of both hand-off layouts: the base with the metal-only fix, signed off at
-770 MHz, into ``build/fix/views``, and the 800 MHz round on it into ``build/eco/views`` (``FIX`` and ``ECO``
-on the command line move them). ``make views-fix`` and ``make views-eco`` build one set alone. The base
+``make views`` writes the views of the three hand-off layouts: the base with the metal-only fix, signed off
+at 770 MHz, into ``build/fix/views``, the 800 MHz round on it into ``build/eco/views`` and the 900 MHz grade
+into ``build/g900/views`` (``FIX``, ``ECO`` and ``G900`` on the command line move them). ``make views-fix``,
+``make views-eco`` and ``make views-900`` build one set alone. The base
 without the fix is an intermediate database and gets no views. The views are taken from the routed
 databases as they stand and never rebuild them. A set is written again when the content of its database,
 its constraints or the view script changes. Each Liberty view is written in a session of its own, one make
@@ -206,7 +220,8 @@ clock-to-output and so hides hold misses at the top. The SDC of each mode and th
 their own at SS.
 
 The 800 MHz files carry the name ``omu_eco`` in place of ``omu`` (``omu_eco_SS.lib`` with the library
-``omu_eco_SS``, and so on), so that both sets can be read side by side. The cell is ``omu`` in both.
+``omu_eco_SS``, and so on) and the grade's ``omu_900``, so that the sets can be read side by side. The cell
+is ``omu`` in all three.
 
 .. table:: Views of one layout (names of the 770 MHz set)
 

@@ -592,6 +592,12 @@ How each unit meets the budget:
 - Floorplan, grid and macros. The grade takes the base's die and pins from the base's floorplan and fails
   if any pin differs; with the same core the macro places and the grid come out as the base's. The grade's
   cells take 57% of the core after routing, as the base's do.
+- Spare cells. The grade carries clusters by the same stage and check. Its repair at 1.1111 ns buffers long
+  nets across rows that held no logic at global placement, so the grade's settings count those free rows as
+  logic for the reach (a point every 4 um), and a center that must move for room goes only to a register or
+  free point with 4 um of room beside every memory halo. The first routed grade, without these settings, had
+  a buffer 44.0 um from the nearest cluster and a cluster whose flops stood 26 um from its center (design
+  review G1).
 
 No RTL change is needed, since no stage misses at the first placement after repair. Should a later path
 report show a stage whose logic misses the period at SLVT, that stage would be retimed by a patch on the
