@@ -156,3 +156,33 @@ Drop (1.63%, 11.4 mV), power (108.4 mW at TT) and the cell figures are those of 
 grew by 76 um (587,711 um). ``lock`` was not applicable in the clone, which has no copy of the locked limits
 beside it.
 
+
+The calibration exception
+-------------------------
+
+The one exception of the fixed contract, a calibration command whose entry the core has written when the
+reset reaches it, had been reached by no run. ``eco/fix_bench.patch`` now adds four directed trials to the
+``reset_core`` run, after the shortest-reset sweep. Each trial runs a dark profile of its own, writes an old
+value into one entry, issues a write command at t0 + 1000 that waits for the window, and lets
+``rst_core_n`` fall for four cycles so that clk_core edge 3 after the fall ends cycle t0 + 2058, 2059, 2060
+or 2062; the entry is then read back. Every trial checks that the command ended with ``apb_pslverr``, that
+the entry kept its old value at t0 + 2058 and holds the new one from t0 + 2059 on, and that the trial came
+about as planned (t0 at the pins, the command inside the window, the fall in its cycle, and for the written
+cases no pclk edge between the release edge and edge 3). A trial that misses its plan is not counted, and
+the run fails unless one trial of each kind and two after the release are counted.
+
+.. code-block:: text
+
+   calibration at core reset, clk_core 1.298 ns: 4 commands, 1 with edge 3 one edge before the table
+   release, 1 at it, 2 after it; 4 ended with apb_pslverr
+
+The same line came at 1.25 ns, and ``signoff run signoff/omu_900.toml --only design,bench`` ran the bench
+at 1.1111 ns (15 of 15 items). On copies of the patched RTL that were not kept, the trials failed where the
+write was held off during the reset and where the entry was written one cycle later (``calibration trial 1,
+edge 3 at t0 + 2059: entry 1001 reads ... the command wrote ...``, BENCH FAIL), and a bench copy that
+planned the fall 8 cycles later failed on its plan (``a pclk edge came 9.30 ns after the table release,
+before edge 3``). The ``reset_core`` run grew from 147,936 to 222,343 cycles at 1.2987 ns.
+
+The bench's stimulus unit prints ``ERROR stimulus`` when it misses a planned cycle but counts no error, so
+such a miss would not fail a run of its own. The directed trials check their own t0. The bench itself is locked
+for release 1.2, so the weakness stays, listed with the README's known weaknesses.
