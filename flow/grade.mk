@@ -14,6 +14,7 @@ G900_MAKE = $(MAKE) --no-print-directory BUILD=$(G900)/flow LATE=$(G900)/late RT
 	CROSSING_PERIODS=$(G900_PERIOD)
 
 .PHONY: g900-sources g900-synth g900-place g900-detail g900-finish g900-checks g900-eq g900-signoff g900-try g900-bench \
+	g900-picture \
 	signoff-900
 
 # SOURCES
@@ -94,3 +95,10 @@ signoff-900: g900-signoff
 # The grade's RTL under the fixed contract's bench, as continuous integration runs it.
 g900-bench: g900-sources fix-sources
 	$(SIGNOFF) run signoff/omu_900.toml --only design,bench --out $(BUILD)/signoff-g900-bench
+
+# PICTURE
+# doc/omu_900_routed.png is the routed grade, cut down to 900 pixels and 64 colours.
+g900-picture: $(G900)/late/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen OMU_DEF=$(G900)/late/final.def OMU_PICTURE=$(G900)/late/omu_900_routed.png \
+		openroad -exit -no_init -threads 4 flow/picture.tcl > $(G900)/late/picture.log 2>&1
+	convert $(G900)/late/omu_900_routed.png -resize 900x900 -colors 64 doc/omu_900_routed.png
