@@ -29,8 +29,8 @@ delay. The block's constraints hold 38 ps of setup and 8 ps of hold uncertainty 
 jitter or skew at the pin beyond that must be covered by the SoC's own margins. The views also carry the
 minimum pulse width and the minimum period at each clock pin, and the view check of ``make views`` fails
 when a view's minimum period exceeds its layout's clock period. The grade's views are the only ones that
-allow clk_core at 1.1111 ns; the base's views need 1,252.6 ps at SS and the 800 MHz round's 1,230.0 ps, so
-the SoC must take the grade's layout for a 900 MHz part.
+allow clk_core at 1.1111 ns (they state 1,064.7 ps at SS); the base's views need 1,252.6 ps at SS and the
+800 MHz round's 1,230.0 ps, so the SoC must take the grade's layout for a 900 MHz part.
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The two clocks are never timed against each
 other. Every crossing goes through a two-flop synchronizer or is held stable by a handshake, and carries a
