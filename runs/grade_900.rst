@@ -184,6 +184,11 @@ left for a timing ECO, so the grade has no ECO stage.
    FF     +269.8       +9.5         +5,586.4     +9.5
    ====== ============ ============ ============ ============
 
+.. image:: ../doc/omu_900_routed.png
+   :width: 600
+
+The routed grade (``make g900-picture``): the same die, pins and memory places as the base.
+
 Cost against the fixed base
 ---------------------------
 
