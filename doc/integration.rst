@@ -219,6 +219,11 @@ job per corner, because a session with several corners loaded gives the fast vie
 clock-to-output and so hides hold misses at the top. The SDC of each mode and the LEF come from sessions of
 their own at SS.
 
+The grade's views differ from the base's in their timing, since it is a layout of its own. Its clk_core
+tree delay is 358.4 ps at SS (base with the fix 378.2 ps), 265.7 ps at TT (277.2) and 216.1 ps at FF
+(220.4), its pclk tree delay 102.7 ps at SS (73.3), and ``rec_valid`` leaves 543.2 ps after clk_core at SS
+into 10 fF (550.8). The SoC balances its tree to the grade's own views when it takes the grade.
+
 The 800 MHz files carry the name ``omu_eco`` in place of ``omu`` (``omu_eco_SS.lib`` with the library
 ``omu_eco_SS``, and so on) and the grade's ``omu_900``, so that the sets can be read side by side. The cell
 is ``omu`` in all three.
