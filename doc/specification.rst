@@ -543,26 +543,27 @@ the tree and at global routing work at the grade's period, as in the base's flow
 
 The routed fixed base, timed at 1.1111 ns with its own extraction and the tree's latencies, gives the paths
 to be won back. The same groups on the grade's first placement show where synthesis and repair at the
-grade's period take them (run record "900 MHz speed grade").
+grade's period take them, and the last column gives the released grade's routed layout with its own
+extraction (run record "900 MHz speed grade").
 
 .. table:: Worst setup slack by group of endpoints at SS, 1.1111 ns (ps)
 
    ================================== ============ ============ ============ ==========
-   endpoints                          fixed base,  grade,       grade,       grade,
-                                      routed       global       detailed     routed
-                                                   placement    placement
+   endpoints                          fixed base,  first grade, first grade, released
+                                      routed       global       detailed     grade,
+                                                   placement    placement    routed
    ================================== ============ ============ ============ ==========
-   state banks, ``wd_in``             -141.5       +138.6       +264.6       +107.5
-   ``u_feature`` pipeline stages      -140.5       -235.5       +50.4        +36.8
-   other registers (``D``)            -113.0       +70.0        +58.8        +69.6
-   peak lanes                         -104.8       +124.5       +109.7       +69.4
-   ``u_centroid``                     -102.3       +2.3         +94.9        +44.6
-   ``u_label``                        -69.9        +15.0        +70.7        +77.9
-   ``u_feature`` entries and flags    -50.7        +68.9        +52.7        +69.4
-   ``u_calib``                        -43.8        +112.2       +159.8       +144.2
-   ``rec_`` ports                     -9.6         +138.9       +152.2       +57.8
-   ``scan_out`` (func mode)           +121.5       not buffered +180.9       +169.7
-   ``pt_`` ports                      +191.9       +243.2       +156.9       +192.7
+   state banks, ``wd_in``             -141.5       +138.6       +264.6       +57.3
+   ``u_feature`` pipeline stages      -140.5       -235.5       +50.4        +46.4
+   other registers (``D``)            -113.0       +70.0        +58.8        +75.4
+   peak lanes                         -104.8       +124.5       +109.7       +87.3
+   ``u_centroid``                     -102.3       +2.3         +94.9        +89.3
+   ``u_label``                        -69.9        +15.0        +70.7        +78.3
+   ``u_feature`` entries and flags    -50.7        +68.9        +52.7        +65.7
+   ``u_calib``                        -43.8        +112.2       +159.8       +147.8
+   ``rec_`` ports                     -9.6         +138.9       +152.2       +76.5
+   ``scan_out`` (func mode)           +121.5       not buffered +180.9       +193.3
+   ``pt_`` ports                      +191.9       +243.2       +156.9       +145.0
    ================================== ============ ============ ============ ==========
 
 The placements are timed with an ideal clock and the routed layouts with the tree. With the port budgets

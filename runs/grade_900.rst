@@ -154,6 +154,20 @@ own checks (``make g900-checks``) and proof (``make g900-eq``) passed:
    SKEW slow skew 1336.3 ps (at most 555.5)                             (copy with 400 fF, must fail)
    Verdict: EQUIVALENT (exit 0)                                          (routed netlist against its RTL, 56 s)
 
+By group on the routed layout with its own extraction and the tree (``flow/path_groups.tcl``,
+``OMU_TREE=1``):
+
+.. code-block:: text
+
+   GROUP scan_out              193.3      8 scan_out[4]
+   GROUP state_bank_wd_in       57.3    512 g_lane[0].u_peak_lane.g_bank[1].state_bank.macro/wd_in[44]
+   GROUP rec_ports              76.5     67 rec_ready
+   GROUP feature_stage          46.4   3493 u_feature.stage5_yy_part[1][21]$_DFF_P_/D
+   GROUP centroid               89.3    329 u_centroid.cycle11_remainder[1]$_DFF_P_/D
+   GROUP label                  78.3   2778 u_label.window_right[2]$_SDFFE_PP0P_/D
+   GROUP peak_lane              87.3   1972 g_lane[3].u_peak_lane.stage4_moment[13]$_DFFE_PP_/D
+   worst slack max 46.44
+
 The crossing bench ran the patched RTL at 1,111.1 ps with 911 ps of skew between the crossings and a
 200 ps metastability window. On the layout the acknowledgement reaches its first stage 21.9 ps after the
 request at SS and 5.5 ps at FF, clock latencies counted.
