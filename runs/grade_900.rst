@@ -188,6 +188,11 @@ build/signoff/omu_900_rec``, 38 minutes) passed:
 ``frozen`` holds the grade's ports, pins and outline against the base's routed layout. No violation was
 left for a timing ECO, so the grade has no ECO stage.
 
+Release 1.2 (commit ``8c7e2b1``) rebuilt the grade from synthesis in a clean clone within ``make signoff
+SIGNOFF_FLAGS=--release``, and its release run gave SIGNOFF PASS with every figure of the ``--record`` run
+above (run record "Release runs of the base and the ECO", section "Release 1.2"). An earlier clean clone of
+``a65504f`` gave the same routed DEF, byte for byte.
+
 .. table:: Slack of the grade by corner and mode (ps), sign-off
 
    ====== ============ ============ ============ ============

@@ -114,3 +114,76 @@ the base with the rows of release 1.0 in ``runs/signoff.csv`` (the spare cells m
 working copy's build of the same flow, whose DEFs are identical to the clone's. ``lock`` was not applicable,
 since the clone has no copy of the locked limits beside it; in the working copy it passed. The DRC deck ran
 on 150 of the die's 750 windows in each run.
+
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``8c7e2b1``. Its release runs are the four whole sign-offs of one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of that commit, with an empty build folder: the flow rebuilt the
+base from synthesis to GDS, ran its own checks, its proof and its sign-off, made the metal-only fix and the
+800 MHz round on it, each proved and signed off, and then built the 900 MHz grade from synthesis to GDS with
+its own checks (the crossing bench at 1,111.1 ps and the crossing skew on its layout among them), its proof
+and its sign-off. Each sign-off ran with the release bars, which count the design's own bench alone, leave
+nothing open and compare the figures with ``runs/signoff.csv``. The clone lay beside the locked copy of the
+limits, so ``lock`` ran in each.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release          (clean clone of 8c7e2b1, build folder empty)
+   SHIFT PASS 8 chains, 15072 flops              (own checks of the base)
+   spares: 53 of 53 clusters, 954 cells, 0 used, farthest logic 32.3 um from a cluster
+   Verdict: EQUIVALENT (exit 0) ...              (make base-eq)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1004 s
+         note: all: set aside by rule, without proof, and redrawn: 14. Each changes only a RAM's idle pins, ...
+         note: survivor 16 (all): rtl/omu_rf_64x64.sv:14: u_label.merge_queue.write_mask[16] stuck at 0 ...
+         note: survivor 107 (control): rtl/omu_peak_lane.sv:167: u_core_reset_sync.stage2 stuck at 1 ...
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS omu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FIX every one of 228699 cells is unchanged in master and place
+   Verdict: EQUIVALENT (exit 0) ...              (make fix-eq)
+   PASS  frozen       7 of 7 items passed, 331 s
+   SIGNOFF PASS omu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   COUNT PASS 36 changed instances are 0.04% of the base, limit 3%
+   Verdict: EQUIVALENT (exit 0) ...              (make eco-eq)
+   SIGNOFF PASS omu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SHIFT PASS 8 chains, 15072 flops              (own checks of the grade)
+   VT PASS SLVT share 2.6% of 81417 standard cells, limit 32%
+   CROSSING PASS error with effect 0, ... (32 runs, 160000 core resets ...)    (at 1111.1 ps)
+   spares: 60 of 60 clusters, 1080 cells, 0 used, farthest logic 32.8 um from a cluster
+   SKEW slow skew 21.9 ps (at most 555.5)
+   SKEW fast skew 5.5 ps (at most 555.5)
+   SKEW slow skew 1336.3 ps (at most 555.5)     (copy with 400 fF, must fail)
+   Verdict: EQUIVALENT (exit 0) ...              (make g900-eq)
+   PASS  frozen       3 of 3 items passed, 349 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS omu_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF CHAIN PASS base, fix, 800 MHz round and 900 MHz grade
+   real    105m22.144s
+
+The base, the fix and the 800 MHz round rebuilt to release 1.1's figures: setup +53.1, +53.1 and +26.5 ps
+at SS, hold +8.9 ps at FF, wire length 587,634 um for the base and 587,711 um for the fix (1.1: 587,711 um),
+36 threshold swaps in the round. The grade gave the figures of its ``--record`` run (run record "900 MHz
+speed grade"): +53.3 ps at SS, +9.5 ps hold at FF, 118.1 mW, 1.84% drop, 81,417 placed cells.
+
+Each of the four runs caught 29 of the 30 mutants drawn over all modules and 19 of the 20 drawn over the
+control logic with the design's own bench. The clock gate's test-enable mutant, a survivor in release 1.1,
+was set aside by the sign-off's own rule for mutants that show only in scan mode, without proof, and
+redrawn; the survivors are the merge queue's mask bit (all) and the lost reset of lane 1's ``stage3_head``
+(control), listed in the README. The ``rtl`` check left 559 compare points of the base, 559 of the fix and
+of the round, and 590 of the grade to random cycles. The DRC deck ran on 150 of the die's 750 windows in
+each run.
+
+The floorplan and scan check of the base printed 32.3 um as the farthest logic from a spare cluster, where
+release 1.1's run gave 32.7 um; the check of release 1.1 gives 32.3 um on this layout too, so the figure of
+1.1's record comes from an input that was not found again here. Every sign-off figure of the base and of
+the fix equals release 1.1's.
+
+The same chain had run once before from a clean clone of ``a65504f``, the commit ahead of the release,
+without the bench's pending list: SIGNOFF PASS on all four configurations with the same figures, in 103
+minutes (``SIGNOFF CHAIN PASS base, fix, 800 MHz round and 900 MHz grade``). The release commit adds
+``tb/pending``, whose one row, a fault of the locked bench, is the project's own and counts as nothing open.
+No run log of either chain printed the bench's ``ERROR stimulus`` message; only the bench's compile log,
+which lists the source, holds it.

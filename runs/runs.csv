@@ -34,3 +34,7 @@ grade_900,grade global placement,-292.92,-2065.57,not run,,not routed,,d2afc6e,m
 grade_900,grade detailed placement,43.52,0,not run,,not routed,,d2afc6e,make g900-detail
 grade_900,grade routed (own extraction),46.44,0,10.66,0,0,39372,d2afc6e,make g900-finish
 grade_900,grade sign-off with --record,53.32,0,9.52,0,0,39372,d2afc6e,signoff run signoff/omu_900.toml --record
+release_1_2,release run of the base,53.13,0,8.91,0,0,38992,8c7e2b1,make signoff SIGNOFF_FLAGS=--release
+release_1_2,release run of the base with the metal-only fix,53.13,0,8.91,0,0,38992,8c7e2b1,make signoff SIGNOFF_FLAGS=--release
+release_1_2,release run of the 800 MHz round on the fixed base,26.51,0,8.91,0,0,38992,8c7e2b1,make signoff SIGNOFF_FLAGS=--release
+release_1_2,release run of the 900 MHz grade,53.32,0,9.52,0,0,39021,8c7e2b1,make signoff SIGNOFF_FLAGS=--release
