@@ -7,7 +7,7 @@ FIX_BASE ?= $(LATE)/final
 FIX_RTL = $(patsubst rtl/%,$(FIX)/rtl/%,$(FROZEN_RTL))
 FIX_PATCHES = eco/fix_reset.patch eco/fix_bench.patch
 
-.PHONY: fix-sources fix-synth fix fix-eq fix-signoff
+.PHONY: fix-sources fix-synth fix fix-eq fix-signoff fix-bench-late
 
 # SOURCES
 $(FIX)/sources.key: $(FROZEN_RTL) $(wildcard tb/*.sv tb/macros/*.sv) $(FIX_PATCHES) FORCE
@@ -23,6 +23,30 @@ $(FIX)/rtl/omu.sv: $(FIX)/sources.key
 	touch $@
 
 fix-sources: $(FIX)/rtl/omu.sv
+
+# STIMULUS MISS
+# Must fail: a copy of the fixed bench in which one beat of the first profile asks goto_cycle for the cycle before
+# its own, which has passed already. The beat still goes out in its planned cycle, so the stream is unchanged and the
+# reported miss is the run's only error. The unaltered bench runs the same test first and must pass it.
+FIX_LATE ?= build/fix-late
+FIX_LATE_TEST ?= single_points
+FIX_BENCH_FILES = omu_tb.sv omu_tb_apb.sv omu_tb_points.sv omu_tb_records.sv omu_tb_stimulus.sv
+FIX_BENCH_DESIGN = $(CHECKS_BUILD)/cells.v $(MACRO_MODELS) $(FIX_RTL)
+FIX_BENCH_RUN = $(PYTHON) checks/run_bench.py --passed "BENCH PASS" --failed "BENCH FAIL"
+
+fix-bench-late: $(FIX)/rtl/omu.sv $(CHECKS_BUILD)/cells.v
+	rm -rf $(FIX_LATE) && mkdir -p $(FIX_LATE)/tb
+	cp $(addprefix $(FIX)/tb/,$(FIX_BENCH_FILES)) $(FIX_LATE)/tb/
+	sed -i 's/if (kind == EVENT_GAP) next += 1;/&\n          if (p == 0 \&\& row == 0 \&\& beat == 100) goto_cycle(next - 1); else/' \
+		$(FIX_LATE)/tb/omu_tb_stimulus.sv
+	grep -q 'goto_cycle(next - 1); else' $(FIX_LATE)/tb/omu_tb_stimulus.sv
+	$(FIX_BENCH_RUN) --failed "ERROR" --log $(FIX_LATE)/good.log -- $(SIMULATE_CHECK) omu_tb $(FIX_BENCH_DESIGN) \
+		$(addprefix $(FIX)/tb/,$(FIX_BENCH_FILES)) +test=$(FIX_LATE_TEST)
+	! $(FIX_BENCH_RUN) --log $(FIX_LATE)/late.log -- $(SIMULATE_CHECK) omu_tb $(FIX_BENCH_DESIGN) \
+		$(addprefix $(FIX_LATE)/tb/,$(FIX_BENCH_FILES)) +test=$(FIX_LATE_TEST) > $(FIX_LATE)/late.out 2>&1
+	grep -E '^ERROR stimulus: cycle [0-9]+ driven at [0-9]+$$' $(FIX_LATE)/late.log
+	grep -E '^run $(FIX_LATE_TEST): .*, 1 errors$$' $(FIX_LATE)/late.log
+	grep -x 'BENCH FAIL' $(FIX_LATE)/late.log
 
 # SYNTHESIS
 $(FIX)/synth.key: $(FIX)/sources.key constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE

@@ -33,6 +33,15 @@ diff -ru a/tb/omu_tb.sv b/tb/omu_tb.sv
      .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr),
      .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr)
    );
+@@ -83,7 +85,7 @@
+   logic [63:0] info [0:15];
+ 
+   task automatic finish_run(input bit watchdog);
+-    int errors = u_points.errors + u_records.errors + u_apb.errors;
++    int errors = u_points.errors + u_records.errors + u_apb.errors + u_stimulus.errors;
+     if (watchdog) begin
+       $display("ERROR watchdog: cycle %0d, stimulus done %0d, accesses %0d of %0d", cycle, u_stimulus.done,
+                u_apb.performed, u_apb.op_count);
 @@ -133,7 +135,8 @@
      wait (longint'(cycle) >= limit);
      while (!u_stimulus.done || !u_apb.done) begin
@@ -329,7 +338,27 @@ diff -ru a/tb/omu_tb_stimulus.sv b/tb/omu_tb_stimulus.sv
    output logic        rst_core_n,
    output logic        pix_valid,
    output logic        pix_sop,
-@@ -167,6 +168,29 @@
+@@ -34,6 +35,7 @@
+   longint hold_until;
+   longint core_reset_at = -1;
+   bit     done = 0;
++  int     errors = 0;
+ 
+   // LOAD
+   initial begin
+@@ -98,8 +100,10 @@
+       pix_sol = 0;
+       pix_data = '0;
+     end
+-    if (longint'(cycle) != target)
++    if (longint'(cycle) != target) begin
+       $display("ERROR stimulus: cycle %0d driven at %0d", target, cycle);
++      errors++;
++    end
+   endtask
+ 
+   // PIXEL STREAM
+@@ -167,6 +171,29 @@
      end
    end
  
