@@ -87,7 +87,7 @@ the design's own bench alone, leave nothing open and compare the figures with ``
 
    make signoff SIGNOFF_FLAGS=--release          (clean clone of 1ec2875, build folder empty)
    SHIFT PASS 8 chains, 15072 flops              (own checks of the base, with 53 unused spare scan flops)
-   spares: 53 of 53 clusters, 954 cells, 0 used, farthest logic 32.7 um from a cluster
+   spares: 53 of 53 clusters, 954 cells, 0 used, farthest logic 32.3 um from a cluster
    Verdict: EQUIVALENT (exit 0) ...              (make base-eq)
    PASS  mutants      2 of 2 items passed, 1317 s
          note: survivor 14 (all): rtl/omu_clock_gate.sv:9: u_apb.core.registers.bank_gate.scan_en stuck at 1
@@ -177,9 +177,10 @@ of the round, and 590 of the grade to random cycles. The DRC deck ran on 150 of 
 each run.
 
 The floorplan and scan check of the base printed 32.3 um as the farthest logic from a spare cluster, where
-release 1.1's run gave 32.7 um; the check of release 1.1 gives 32.3 um on this layout too, so the figure of
-1.1's record comes from an input that was not found again here. Every sign-off figure of the base and of
-the fix equals release 1.1's.
+the record of release 1.1 gave 32.7 um. The same check gives 32.7 um on the base's detailed placement
+(``make check-floorplan``) and 32.3 um on the routed base, with the check of 1.1 and of 1.2 alike, so 1.1's
+record had taken its line from the placement's output. The records now give 32.3 um. Every sign-off figure of
+the base and of the fix equals release 1.1's.
 
 The same chain had run once before from a clean clone of ``a65504f``, the commit ahead of the release,
 without the bench's pending list: SIGNOFF PASS on all four configurations with the same figures, in 103

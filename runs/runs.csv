@@ -25,7 +25,7 @@ release,release run of the ECO,9.49,0,8.80,0,0,38841,9a38cf6,signoff run signoff
 spares,release run of the base with spares,53.13,0,8.91,0,0,38992,1ec2875,make signoff SIGNOFF_FLAGS=--release
 fix_reset,release run of the base with the metal-only fix,53.13,0,8.91,0,0,38992,1ec2875,make signoff SIGNOFF_FLAGS=--release
 eco_800,release run of the 800 MHz round on the fixed base,26.51,0,8.91,0,0,38992,1ec2875,make signoff SIGNOFF_FLAGS=--release
-grade_900,fixed base timed at 1.1111 ns (routed; tree and own extraction),-141.5,-22889.45,not run,0,0,38992,3049d3e (work tree),OMU_TREE=1 laypnr -exit flow/path_groups.tcl
+grade_900,fixed base timed at 1.1111 ns (routed; tree and own extraction),-141.5,-22889.45,not run,0,0,38992,3049d3e (work tree),OMU_TREE=1 flow/path_groups.tcl in a layout session (the same as make path-groups GROUPS_TREE=1 today)
 grade_900,synthesis at 1.1111 ns (own estimate),2.05,,not run,,,36050.0,da9d23e,make g900-synth
 grade_900,first grade global placement,-235.45,-948.75,not run,,not routed,,da9d23e,make g900-detail
 grade_900,first grade detailed placement,50.38,0,not run,,not routed,,da9d23e,make g900-detail

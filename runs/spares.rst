@@ -38,11 +38,16 @@ On the routed base, from the project's own checks in ``make signoff``:
 
 .. code-block:: text
 
-   spares: 53 of 53 clusters, 954 cells, 0 used, farthest logic 32.7 um from a cluster
+   spares: 53 of 53 clusters, 954 cells, 0 used, farthest logic 32.3 um from a cluster
    161235 passed, 0 failed
    SHIFT 53 unused spare scan flops stay off the chains
    SHIFT PASS 8 chains, 15072 flops
    CHECK every endpoint is timed; 159 spare flop clock pins are held on tie cells
+
+An earlier version of this record gave 32.7 um as the farthest logic. No check of the routed base prints
+that figure: it is what the same check gives on the base's detailed placement (``make check-floorplan``,
+which CI runs), and the line was taken from that output. The check on the routed base of releases 1.1 and
+1.2 prints 32.3 um.
 
 On a copy with one cell taken out of the first cluster and the last cluster removed, the check fails with
 ``cluster spare_c00 (bin 0,0) lacks ao22`` and ``cluster spare_c52 (reach 34.5 um) lacks ao22 aoi21 ...``
