@@ -8,9 +8,12 @@ PYTHON ?= python3
 FUNC_SDC ?= constraints/func.sdc
 GRADE_SETTINGS ?=
 OUTLINE_DEF ?=
+# The compact derivative has a floorplan script of its own, which takes the order of the pins from the base's floorplan.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PIN_ORDER_DEF ?=
 FROZEN_RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan power scan place spares stitch detail bumps picture eq early check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan power scan place spares stitch detail bumps picture eq early path-groups check-floorplan check-floorplan-bad \
 	signoff-sources model-check ci versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -42,7 +45,7 @@ synth: $(BUILD)/synth/omu.v
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own database and DEF.
-$(BUILD)/floorplan.key: $(BUILD)/synth.key $(FLOW_COMMON) flow/floorplan.tcl $(OUTLINE_DEF) FORCE
+$(BUILD)/floorplan.key: $(BUILD)/synth.key $(FLOW_COMMON) $(FLOORPLAN_SCRIPT) $(OUTLINE_DEF) $(PIN_ORDER_DEF) FORCE
 	$(content_key)
 $(BUILD)/power.key: $(BUILD)/floorplan.key $(FLOW_COMMON) flow/power.tcl FORCE
 	$(content_key)
@@ -59,7 +62,8 @@ $(BUILD)/detail.key: $(BUILD)/scan_stitch.key $(FLOW_COMMON) flow/detail.tcl FOR
 
 $(BUILD)/floorplan.def: $(BUILD)/synth/omu.v
 $(BUILD)/%.def: $(BUILD)/%.key
-	OMU_BUILD=$(BUILD) OMU_NETLIST=$(BUILD)/synth/omu.v OMU_SDC=$(FUNC_SDC) OMU_SETTINGS=$(GRADE_SETTINGS) OMU_OUTLINE_DEF=$(OUTLINE_DEF) $(LAYOUT) flow/$*.tcl > $(BUILD)/$*.log 2>&1 \
+	OMU_BUILD=$(BUILD) OMU_NETLIST=$(BUILD)/synth/omu.v OMU_SDC=$(FUNC_SDC) OMU_SETTINGS=$(GRADE_SETTINGS) OMU_OUTLINE_DEF=$(OUTLINE_DEF) \
+		OMU_PIN_ORDER_DEF=$(PIN_ORDER_DEF) $(LAYOUT) $(if $(filter floorplan,$*),$(FLOORPLAN_SCRIPT),flow/$*.tcl) > $(BUILD)/$*.log 2>&1 \
 		|| (tail -n 30 $(BUILD)/$*.log; exit 1)
 	$(PYTHON) flow/check_log.py $(BUILD)/$*.log
 
@@ -109,16 +113,29 @@ eq: $(BUILD)/detail.def
 		|| (tail -n 40 equivalence.log; exit 1)
 	tail -n 5 $(BUILD)/eq/equivalence.log
 
+# PATH GROUPS
+# Worst setup slack at the slow corner by group of endpoints, for the run records. GROUPS_DATABASE names the
+# database, GROUPS_SPEF its extraction where it has one, and GROUPS_TREE=1 times it with the built tree.
+GROUPS_DATABASE ?= $(BUILD)/detail.odb
+GROUPS_SPEF ?=
+GROUPS_TREE ?= 0
+path-groups:
+	OMU_BUILD=$(BUILD) OMU_DATABASE=$(GROUPS_DATABASE) OMU_SPEF=$(GROUPS_SPEF) OMU_TREE=$(GROUPS_TREE) \
+		OMU_SDC=$(FUNC_SDC) OMU_SETTINGS=$(GRADE_SETTINGS) $(LAYOUT) flow/path_groups.tcl
+
 # CHECKS
+# A derivative adds its own settings and the floorplan whose pin order it keeps.
+CHECK_FLOORPLAN_OPTIONS = $(if $(CHECK_SETTINGS),--extra-settings $(CHECK_SETTINGS)) $(if $(PIN_ORDER_DEF),--pin-order $(PIN_ORDER_DEF))
+
 check-floorplan: $(BUILD)/detail.def
 	$(PYTHON) flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail.def \
-		--spares $(BUILD)/spares.txt
+		--spares $(BUILD)/spares.txt $(CHECK_FLOORPLAN_OPTIONS)
 
-# Must fail: the same check on a copy with one memory turned on its side, one pin on the wrong edge, one spare
-# cluster short of a cell and another missing.
+# Must fail: the same check on a copy with one memory turned on its side, one pin on the wrong edge, two pins
+# swapped, one spare cluster short of a cell and another missing, and a tenth of the cells left out of the floorplan.
 check-floorplan-bad: $(BUILD)/detail.def
 	$(PYTHON) flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail.def \
-		--spares $(BUILD)/spares.txt --corrupt
+		--spares $(BUILD)/spares.txt $(CHECK_FLOORPLAN_OPTIONS) --corrupt
 
 early: $(BUILD)/detail.def
 	$(SIGNOFF) run signoff/omu.toml --early $(BUILD)/detail.def --out $(BUILD)/signoff-early
@@ -135,12 +152,12 @@ model-check:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, so that a run shows all misses. The floorplan check on the altered copy
-# passes here only when it fails on the memory that was turned.
-CI_STEPS = model-check signoff-sources g900-bench detail eq early check-floorplan
+# passes here only when it fails on the memory that was turned. The compact derivative builds inside the run's folder.
+CI_STEPS = model-check signoff-sources g900-bench detail eq early check-floorplan compact-ci
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
-		if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+		if $(MAKE) $$step COMPACT=$(BUILD)/compact; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
 	if ! $(MAKE) check-floorplan-bad > $(BUILD)/check-floorplan-bad.log 2>&1 && \
 		grep -q "has orientation E" $(BUILD)/check-floorplan-bad.log && \
@@ -166,3 +183,4 @@ include flow/views.mk
 include eco/fix.mk
 include eco/eco.mk
 include flow/grade.mk
+include flow/compact.mk

@@ -140,9 +140,10 @@ class Checker:
             self.failures.append(message)
 
 
-def corrupt(design):
-    """Turns one memory on its side, moves one west pin to the north edge, takes one cell out of the first spare
-    cluster and removes the last cluster whole."""
+def corrupt(design, floorplan):
+    """Turns one memory on its side, moves one west pin to the north edge, swaps the first two east pins, takes one
+    cell out of the first spare cluster, removes the last cluster whole and drops every tenth standard cell from the
+    floorplan."""
     spares = sorted(name for name in design["components"] if name.startswith("spare_"))
     if spares:
         last = spares[-1].rsplit("_", 1)[0]
@@ -160,6 +161,15 @@ def corrupt(design):
             layer, x, y = design["pins"][name]
             design["pins"][name] = (layer, x, design["die"][3])
             break
+    east = sorted((y, name) for name, (layer, x, y) in design["pins"].items()
+                  if x is not None and abs(x - design["die"][2]) < design["dbu"])
+    if len(east) >= 2:
+        (_, first), (_, second) = east[:2]
+        design["pins"][first], design["pins"][second] = design["pins"][second], design["pins"][first]
+    cells = sorted(name for name, (master, *_) in floorplan["components"].items() if master not in MEMORY_COUNTS
+                   and not master.startswith("TAPCELL"))
+    for name in cells[::10]:
+        del floorplan["components"][name]
 
 
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -274,7 +284,7 @@ def check_spares(placed, settings, clusters, spares, used, pins_of, chained, dri
         print(f"spares used in {cluster} ({clusters[cluster][2]}): {' '.join(sorted(by_cluster[cluster]))}")
 
 
-def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None):
+def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None, reference=None):
     dbu = placed["dbu"]
     margin = float(settings["core_margin"]) * dbu
     halo = float(settings["macro_halo"]) * dbu
@@ -290,8 +300,14 @@ def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None):
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     target = 100 * float(settings["core_utilization"])
     utilization = 100 * used / core_area
-    checker.expect(abs(utilization - target) <= 1.0,
-                   f"utilization at the floorplan is {utilization:.2f}%, target {target:.0f}% within 1 point")
+    if "utilization_below" in settings:
+        floor = target - float(settings["utilization_below"])
+        checker.expect(floor <= utilization <= target + 1.0,
+                       f"utilization at the floorplan is {utilization:.2f}%, target {target:.0f}%, "
+                       f"at least {floor:.1f}% and at most 1 point over")
+    else:
+        checker.expect(abs(utilization - target) <= 1.0,
+                       f"utilization at the floorplan is {utilization:.2f}%, target {target:.0f}% within 1 point")
     width, height = (core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu
     aspect = float(settings["core_aspect"])
     checker.expect(abs(width / height - aspect) <= 0.02, f"core is {width:.1f} x {height:.1f} um, not {aspect}:1")
@@ -357,6 +373,24 @@ def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None):
         found = {"west": abs(x - die[0]) < tolerance * 20, "east": abs(x - die[2]) < tolerance * 20,
                  "south": abs(y - die[1]) < tolerance * 20, "north": abs(y - die[3]) < tolerance * 20}
         checker.expect(side is None or found[side], f"pin {name} is not on the {side} edge")
+
+    # PIN ORDER
+    # Along each edge the pins keep the order that they have in the reference floorplan.
+    if reference is not None:
+        for side, axis in (("west", 2), ("east", 2), ("south", 1)):
+            def along(pins, die):
+                edge = {"west": lambda x, y: abs(x - die[0]), "east": lambda x, y: abs(x - die[2]),
+                        "south": lambda x, y: abs(y - die[1])}[side]
+                return [name for position, name in sorted(
+                    (item[axis], name) for name, item in pins.items()
+                    if item[1] is not None and edge(item[1], item[2]) < tolerance * 20)]
+            expected = along(reference["pins"], reference["die"])
+            found = along(placed["pins"], die)
+            checker.expect(len(expected) > 0, f"the reference floorplan has no pins on the {side} edge")
+            checker.expect(found == expected,
+                           f"pins of the {side} edge are out of the reference order"
+                           + next((f" from {unescape(a)} (reference {unescape(b)})" for a, b in zip(found, expected)
+                                   if a != b), f" ({len(found)} found, {len(expected)} expected)"))
 
     # LAYERS
     low, high = settings["signal_layers"].split("-")
@@ -475,6 +509,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with taps")
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched design")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--extra-settings", help="settings of a derivative, read after the flow's")
+    parser.add_argument("--pin-order", help="floorplan DEF whose order of pins along each edge must be kept")
     parser.add_argument("--spares", help="cluster list that the spare cell stage wrote")
     parser.add_argument("--corrupt", action="store_true", help="check an altered copy that must fail")
     arguments = parser.parse_args()
@@ -483,15 +519,21 @@ def main():
     sizes, outputs = read_lefs(platform)
     settings = read_settings(arguments.settings)
     settings["__path__"] = arguments.settings
+    if arguments.extra_settings:
+        settings.update(read_settings(arguments.extra_settings))
+        if read_risks(arguments.extra_settings):
+            settings["__path__"] = arguments.extra_settings
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
+    reference = read_def(arguments.pin_order) if arguments.pin_order else None
     if arguments.corrupt:
-        corrupt(placed)
+        corrupt(placed, floorplan)
 
     checker = Checker()
     clusters = read_clusters(arguments.spares) if arguments.spares else None
-    check(floorplan, placed, settings, sizes, outputs, checker, clusters)
-    shown = checker.failures[:40] + [failure for failure in checker.failures[40:] if failure.startswith("cluster ")]
+    check(floorplan, placed, settings, sizes, outputs, checker, clusters, reference)
+    shown = checker.failures[:40] + [failure for failure in checker.failures[40:]
+                                     if failure.startswith(("cluster ", "pin", "utilization"))]
     for failure in shown:
         print(f"FAIL {failure}")
     if len(checker.failures) > len(shown):

@@ -50,7 +50,7 @@ late-checks: $(LATE)/final.def
 	status=0; \
 	$(MAKE) -k checks $(LATE_CHECKS) || status=1; \
 	$(PYTHON) flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(LATE)/final.def \
-		--spares $(BUILD)/spares.txt || status=1; \
+		--spares $(BUILD)/spares.txt $(CHECK_FLOORPLAN_OPTIONS) || status=1; \
 	grep '^DRC' $(LATE)/finish.log; grep -q '^DRC 0 markers' $(LATE)/finish.log || status=1; \
 	exit $$status
 

@@ -1,0 +1,17 @@
+# COMPACT DERIVATIVE
+# Settings of the derivative that differ from flow/settings.tcl, with the reason for each (specification "Compact
+# derivative"). The stage scripts read this file after that one when the derivative's make names it.
+
+# FLOORPLAN
+# The core holds the derivative's synthesized cells, taps and macros at 70% (the base's 53% left wide empty regions).
+set core_utilization 0.70
+
+# The channels left between the macro columns are shared between the result channel (west of the memory wall) and
+# the feature channel (east of it); the corridor under the wall must stay open for the point path.
+set channel_min 8.0
+set channel_share 0.5
+set corridor_min 30.0
+
+# The floorplan and scan check fails when the utilization at the floorplan lies more than this many points below
+# the target.
+set utilization_below 0.5
