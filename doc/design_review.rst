@@ -173,3 +173,57 @@ at SS and hold +10.2 ps at FF (memory ``wd_in`` hold +10.4 ps at FF) on the firs
 bench at 1.1111 ns with 911 ps of skew (40,000 resets, no miss); the reset rules' cycle counts at 900 MHz;
 54,932 profiles/s; the port budget arithmetic.
 
+
+Review of the compact derivative
+--------------------------------
+
+The plan of "Compact derivative" and its floorplan script were read against the derivative's targets by a
+reviewer with no part in them, who measured the first routed derivative (the build of ``make signoff-compact``
+before these fixes) with the project's own scripts and read-only analyses.
+
+.. table::
+
+   === ======== ========================================================== ========================================== =========================
+   id  severity failing case                                               fix                                        covered by
+   === ======== ========================================================== ========================================== =========================
+   C1  high     The merge queue stood mirrored, its 208 M4 pins facing the The queue faces west into the corridor,    floorplan of the second
+                back of the first label row 2.16 um away, where no row     back to back with the first label row      derivative and its
+                lies; its 104 nets averaged 14.9 um against 10.3 um in                                                routed picture
+                the base. No check looks at what a macro's pins face
+   C2  medium   "Half a percent below 70%" read as a share of 70% gives    The specification reads it as half a       ``compact-check-floorplan``
+                a floor of 69.65%, and the floorplan stands at 69.651%.    point and says so; the floorplan's 69.65%   
+                The 70% lives in the derivative's settings, which the      meets both readings. The target stays a
+                check reads, so an edit of the setting moves the target    setting of the flow, since no limit of
+                of both                                                    the sign-off carries it
+   C3  medium   The altered copy of the check fell to 67.89%, which the    The altered copy now falls 0.4 points,     ``compact-check-floorplan-bad``
+                old one-point band fails too, so the bad-input run could   which only the floor catches, and the      in CI
+                not show that the floor works                              run looks for the floor's message
+   C4  medium   Hold from ``scan_in[7]`` to the first flop of the pclk     The derivative's routing stage keeps 25    sign-off ``slack`` of the
+                chain: +15.2 ps after the repair at global route, +3.3 ps  ps of hold in hand (``route_hold_margin``) second derivative
+                at FF in the sign-off; the pin lies 106 um from the flop
+                and the wires came out faster than estimated
+   C5  low      The check compared the pins' order with the base's but     The check compares each pin's layer with   ``compact-check-floorplan-bad``
+                not their layers: ``clk_core`` moved to M6 passed          the reference floorplan; the altered copy  in CI
+                                                                           puts a south pin on M3
+   C6  low      The plan's density figures were wrong (63% and 42%); the   Corrected from the routed layouts (58% and the specification;
+                density script counted overlapping halos twice             33%); the script takes the halos' union    ``flow/region_density.py``
+   C7  low      The gap between the west stacks is 41.3 um between the     Corrected                                  the specification
+                memories and 37.0 um of rows, not 37.3 um
+   C8  low      The farthest clock sinks lie at least 331 um (Manhattan)   Corrected                                  the specification
+                from ``clk_core``, not about 250 um
+   C9  low      The plan gave the tap guess alone as the cause of 69.65%;  Corrected                                  the specification
+                rounding the core height up to whole rows costs 0.21
+                points and the smaller tap count 0.14
+   C10 low      Lane 1's pin channel holds 81% of its rows (the base's     Listed; the spare rules still hold there   README, known weaknesses
+                lane channels 65 to 74%), which leaves little room for a
+                fix there
+   === ======== ========================================================== ========================================== =========================
+
+Held, by the reviewer's measurements: the base's floorplan key and floorplan DEF and the grade's floorplan key
+are unchanged; the outline arithmetic (core 52,360 um2 from 9,271.1 + 27,108.6 + 272.2 um2 at 70%, built as
+250.67 x 209.52 um, die 54,527 um2); no row point more than 24.9 um from a tap; the column widths (65.28 +
+11.93 + 98.60 + 11.93 + 62.93 um); pins on the base's layers and sizes at least 0.336, 0.576 and 1.152 um
+apart on the west, east and south edges; setup +51.5 ps at SS, clock skew 49 ps, port skew 34.6 ps; SLVT
+1.39% of all instances; no signal wire on M1, M8 or M9; 40 spare clusters with the farthest logic 30.4 um
+away. The reviewer also named the static drop as unmeasured on the smaller grid, with 20 bumps a rail
+against the base's 30; the derivative's sign-off measures it.

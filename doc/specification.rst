@@ -604,3 +604,121 @@ No RTL change is needed, since no stage misses at the first placement after repa
 report show a stage whose logic misses the period at SLVT, that stage would be retimed by a patch on the
 grade's copy of the RTL, named with its report, keeping L, the cycle count and every output; the base, the
 fix and the 800 MHz round keep the frozen RTL.
+
+Compact derivative
+------------------
+
+The compact derivative is the fixed base (the frozen RTL with the reset fix of the hand-off databases)
+implemented again from synthesis with clk_core at 1.25 ns on a die of its own, about a quarter smaller than the
+base's. The SoC carries four OMUs, so the area counts four times. The derivative keeps the function, the ports and
+their names, all 21 macros at full size, the cycle counts (L = 22, 16,384 cycles a profile, so 48,828 profiles/s)
+and every rule of the base but the outline and the macro and pin places. pclk, the shift mode at 10 ns, the port
+budgets as shares of the period, the uncertainties, the 5% derate and the 10% derate on the memories stay as in
+the base. SLVT stays below 32% of the instances, and the die must not exceed 55,000 um2.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of "Floorplan and outline" at 70% in place of 53%. Synthesis at 1.25 ns gives
+63,219 cells (15,087 registers); the floorplan reads 9,271.1 um2 of standard cells from that netlist and
+27,108.6 um2 of macros. With the same guess of the taps (one every 25 um along each row and two at the row ends,
+272 um2) the core needs 52,360 um2, which at 1.2 to 1 on whole rows and sites gives a core of 250.67 x 209.52 um.
+With the base's 2.16 um margin the die is 254.99 x 213.84 um (54,527 um2), 23.7% below the base's 71,425 um2 and
+under the limit of 55,000 um2. Utilization at the floorplan is 69.65%: the height rounded up to whole rows
+(209.52 um for 208.88) costs 0.21 points, and the taps that are actually inserted (906 taps and 5,992 row-end
+cells, 201 um2) are fewer than the guess, which costs 0.14. The floorplan and scan check fails the derivative
+when that figure lies more than half a point below 70%, that is below 69.5%. Read as half a percent of 70%,
+the floor would be 69.65%, which the outline also meets.
+
+Macros
+~~~~~~
+
+The base's column arrangement does not fit. Every 2048x39 memory is 166.6 um tall, which leaves 42.9 um under it
+in a core 209.52 um tall, less than a 256x64 memory (42 um) with its halos, so no memory can stand above or below
+the calibration and colour memories, and every column costs its full width. The base's columns take 233.3 um of
+memory widths and need 40 um of logic channels besides, more than the 250.67 um of core width. The derivative
+narrows the columns and puts the memories along the edges, with their pins facing the logic:
+
+.. table:: Floorplan regions of the derivative (widths in um)
+
+   ==================== ======= ===========================================================================
+   region               width   content
+   ==================== ======= ===========================================================================
+   peak search block    65.28   four lane rows, lanes 0 and 1 flush with the north edge and lanes 2 and 3
+                                with the south edge; in each row the two state banks face the lane's 12.96 um
+                                pin channel, and the lane's result bank stands back to back with the second
+                                state bank and faces east; the west pins and the pixel input in the 41.3 um
+                                gap between the two stacks (37.0 um of rows)
+   result channel       11.93   the result banks' and the first colour bank's pins, the column reader and
+                                the divider
+   memory wall          98.60   flush with the north edge: the first colour bank facing west, the
+                                calibration pair facing each other across its own 12.96 um pin channel, and
+                                the second colour bank facing east; the two colour banks stand back to back
+                                with the calibration pair, one halo apart
+   corridor             (42.9)  under the wall along the south edge, from the peak search block to the merge
+                                queue: the point path, the cubic correction and colour select, the APB unit
+                                above the south pins and most of the feature pipeline
+   feature channel      11.93   the second colour bank's pins
+   feature block        62.93   in the north-east corner: the 256x64 feature half and the 256x256 feature
+                                macro facing each other across a 12.96 um pin channel
+   east region          72.93   between the label rows and the feature block: the label decision, the
+                                record output and the point registers by the east pins
+   label rows           46.40   the two label rows facing each other in the south-east corner, and the merge
+                                queue back to back with the first of them, facing the label logic in the
+                                corridor
+   ==================== ======= ===========================================================================
+
+The memory widths come to 226.8 um, which leaves 23.9 um for the result and feature channels, shared equally.
+The floorplan stage stops when they would be narrower than 8 um each, or the corridor lower than 30 um. The
+data flow runs from the west pins along the south half to the east pins. Pixels and colour pixels are
+registered in the gap of the peak search block beside their pins, and the lanes write their result banks. The
+column reader, the divider and the cubic correction take the gap's east end and the result channel, and read
+the calibration pair through the south mouth of its pin channel and the colour banks through the channels
+beside them. The label decision and the APB unit take the corridor, the feature pipeline the corridor's east
+end, the east region and the feature block's pin channel, and the record output the east region beside the
+east pins.
+
+The standard cells after repair and the tree are expected to take about 12,000 um2 of the 20,400 um2 of rows
+outside the halos, about 58% on average against 33% in the base. The logic that needs room sits along
+the corridor and in the east region, where the feature pipeline and the label logic hold about half of the
+cells. The lane channels keep the base's 8.64 um of rows between two halos. The narrowest logic channels are
+the result and feature channels, 11.93 um wide with 7.6 um of rows. The result channel carries the buses of
+four result banks and a colour bank, about 600 memory pins along 166 um, and crosses 330 M3 and 248 M5 tracks
+of its width upright. The first placements are judged by the density and routing use of each region
+(run record "Compact derivative").
+
+Pins
+~~~~
+
+Every pin keeps its base edge and layer (M4 on the west and east edges, M5 on the south edge) and its order
+along that edge, read from the base's floorplan. The pins of an edge are spread evenly over the free stretch of
+their edge, 4 um in from each end, with each centre on a track of its layer:
+
+.. table:: Pins of the derivative
+
+   ======== ======= ==================================== ===============================================
+   edge     pins    stretch (um, die coordinates)        between
+   ======== ======= ==================================== ===============================================
+   west     77      92.4 to 121.4, every 0.377 um        the two stacks of the peak search block
+   east     123     50.3 to 121.5, every 0.579 um        the label rows and the feature block
+   south    100     73.6 to 189.7, every 1.161 um        the peak search block and the merge queue
+   ======== ======= ==================================== ===============================================
+
+Taken to their tracks, neighbouring pins stand at least 0.336, 0.576 and 1.152 um apart on the three edges.
+``clk_core`` and ``rst_core_n`` stay on the west edge among the pixel pins, where the base has them. The
+floorplan and scan check compares the order along each edge and every pin's layer with the base's floorplan
+and fails on any difference.
+
+Grid, clock and spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's, drawn by the same script over the smaller core: M1 and M2 rails, M5 and M6 straps, M7
+to M9 with M8 and M9 as the top grid, and the M5 memory grid over every macro. Bumps stand every 50 um on each
+rail, 20 a rail, and the sign-off takes their points from the derivative's own grid. The clock tree has its root
+at ``clk_core`` in the west pin gap and is built by the base's tree settings, with the memory clock pins on leaf
+buffers beside the registers that talk to them; the farthest sinks, in the feature block, lie at least 330 um
+of wire from the root. The port paths stay short, since the pixel and colour inputs are
+registered beside the west pins, the point and record outputs leave from registers beside the east pins, and
+the APB unit sits in the corridor above the south pins. The derivative carries spare clusters by the base's
+stage, mix and reach rules, found by query on its own placement: 40 clusters (30 by bin and 10 over the risk
+units), 720 cells.

@@ -140,10 +140,11 @@ class Checker:
             self.failures.append(message)
 
 
-def corrupt(design, floorplan):
-    """Turns one memory on its side, moves one west pin to the north edge, swaps the first two east pins, takes one
-    cell out of the first spare cluster, removes the last cluster whole and drops every tenth standard cell from the
-    floorplan."""
+def corrupt(design, floorplan, sizes):
+    """Turns one memory on its side, moves one west pin to the north edge, swaps the first two east pins and puts
+    the first south pin on another layer, takes one cell out of the first spare cluster, removes the last cluster
+    whole, and leaves standard cells out of the floorplan until its utilization has fallen by about 0.4 points,
+    which a floor of half a point below the target catches and a band of one point either side does not."""
     spares = sorted(name for name in design["components"] if name.startswith("spare_"))
     if spares:
         last = spares[-1].rsplit("_", 1)[0]
@@ -166,9 +167,22 @@ def corrupt(design, floorplan):
     if len(east) >= 2:
         (_, first), (_, second) = east[:2]
         design["pins"][first], design["pins"][second] = design["pins"][second], design["pins"][first]
-    cells = sorted(name for name, (master, *_) in floorplan["components"].items() if master not in MEMORY_COUNTS
-                   and not master.startswith("TAPCELL"))
-    for name in cells[::10]:
+    south = sorted((x, name) for name, (layer, x, y) in design["pins"].items()
+                   if y is not None and abs(y - design["die"][1]) < design["dbu"])
+    if south:
+        name = south[0][1]
+        layer, x, y = design["pins"][name]
+        design["pins"][name] = ("M3" if layer != "M3" else "M5", x, y)
+    die = floorplan["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / floorplan["dbu"] ** 2
+    cut = 0.0
+    for name, (master, *_) in sorted(floorplan["components"].items()):
+        if cut >= 0.004 * die_area:
+            break
+        if master in MEMORY_COUNTS or master.startswith("TAPCELL") or master not in sizes:
+            continue
+        width, height = sizes[master]
+        cut += width * height
         del floorplan["components"][name]
 
 
@@ -386,6 +400,11 @@ def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None, r
                     if item[1] is not None and edge(item[1], item[2]) < tolerance * 20)]
             expected = along(reference["pins"], reference["die"])
             found = along(placed["pins"], die)
+            for name in found:
+                if name in reference["pins"]:
+                    layer, reference_layer = placed["pins"][name][0], reference["pins"][name][0]
+                    checker.expect(layer == reference_layer,
+                                   f"pin {unescape(name)} is on {layer}, the reference floorplan has it on {reference_layer}")
             checker.expect(len(expected) > 0, f"the reference floorplan has no pins on the {side} edge")
             checker.expect(found == expected,
                            f"pins of the {side} edge are out of the reference order"
@@ -527,7 +546,7 @@ def main():
     placed = read_def(arguments.placed)
     reference = read_def(arguments.pin_order) if arguments.pin_order else None
     if arguments.corrupt:
-        corrupt(placed, floorplan)
+        corrupt(placed, floorplan, sizes)
 
     checker = Checker()
     clusters = read_clusters(arguments.spares) if arguments.spares else None

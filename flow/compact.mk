@@ -63,12 +63,15 @@ COMPACT_CHECK = CHECK_SETTINGS=$(COMPACT_SETTINGS)
 compact-check-floorplan: compact-detail
 	$(COMPACT_MAKE) $(COMPACT_CHECK) check-floorplan
 
-# Must fail on the utilization, the memory turned on its side, the pins out of order and the two spare clusters.
+# Must fail on the utilization (0.4 points low, which only the floor of half a point catches), the memory turned
+# on its side, the pins out of order, the pin on another layer and the two spare clusters.
 compact-check-floorplan-bad: compact-detail
 	! $(COMPACT_MAKE) $(COMPACT_CHECK) check-floorplan-bad > $(COMPACT)/check-floorplan-bad.log 2>&1
-	grep -E '^FAIL (utilization|.* has orientation E|pins of the east edge|cluster .* lacks)' $(COMPACT)/check-floorplan-bad.log
-	grep -q '^FAIL utilization at the floorplan' $(COMPACT)/check-floorplan-bad.log
+	grep -E '^FAIL (utilization|.* has orientation E|pins of the east edge|pin .* is on|cluster .* lacks)' \
+		$(COMPACT)/check-floorplan-bad.log
+	grep -q '^FAIL utilization at the floorplan is .*, at least 69.5%' $(COMPACT)/check-floorplan-bad.log
 	grep -q '^FAIL pins of the east edge are out of the reference order' $(COMPACT)/check-floorplan-bad.log
+	grep -q '^FAIL pin .* is on M3, the reference floorplan has it on M5' $(COMPACT)/check-floorplan-bad.log
 	grep -q 'has orientation E' $(COMPACT)/check-floorplan-bad.log
 	test $$(grep -c '^FAIL cluster .* lacks' $(COMPACT)/check-floorplan-bad.log) -eq 2
 

@@ -15,3 +15,9 @@ set corridor_min 30.0
 # The floorplan and scan check fails when the utilization at the floorplan lies more than this many points below
 # the target.
 set utilization_below 0.5
+
+# ROUTING
+# On the first routed derivative the port path from scan_in[7] to the first flop of the pclk chain lost 12.9 ps
+# of hold between this repair and the sign-off (+3.3 ps at FF): the pin lies 106 um from the flop across the
+# corridor, and the detailed wires came out faster than the global route's estimate. Hold keeps 25 ps in hand.
+set route_hold_margin 25

@@ -189,14 +189,14 @@ put [dict get $groups feature_wide] [expr {$core_width - $wide_width}] [expr {$c
 put [dict get $groups feature_half] $feature_x [expr {$core_height - $small_height}] MY
 
 # Labeling: the two label rows face each other in the south-east corner, flush with the south and east edges, and
-# the merge queue stands west of them facing the label logic. The east pins take the edge between the label rows
-# and the feature block.
+# the merge queue stands back to back with the first of them, facing west into the corridor where the label
+# logic sits. The east pins take the edge between the label rows and the feature block.
 lassign [by_name [dict get $groups label]] first second
 set label_x [expr {$core_width - $lane_width}]
 put $first $label_x 0.0 MY
 put $second [expr {$label_x + $small_width + $pin_channel}] 0.0 R0
 set queue_x [expr {$label_x - $macro_halo - $queue_width}]
-put [dict get $groups queue] $queue_x 0.0 MY
+put [dict get $groups queue] $queue_x 0.0 R0
 set east_low [expr {$small_height + $macro_halo}]
 set east_high [expr {$core_height - $wide_height - $macro_halo}]
 set south_low [expr {$west_width + $macro_halo}]

@@ -68,12 +68,14 @@ signoff-base: $(LATE)/final.def
 
 # Everything from a clean checkout: the base from synthesis to GDS and its sign-off, the metal-only fix on it with
 # its proof and sign-off, then the 800 MHz round on the fixed base with its proof, change count and sign-off, then
-# the 900 MHz grade from synthesis with its checks, proof and sign-off. Make stops at the first step that fails.
+# the 900 MHz grade and the compact derivative, each from synthesis with its checks, proof and sign-off. Make stops
+# at the first step that fails.
 signoff: signoff-base
 	$(MAKE) fix-signoff
 	$(MAKE) eco-signoff
 	$(MAKE) signoff-900
-	@echo "SIGNOFF CHAIN PASS base, fix, 800 MHz round and 900 MHz grade"
+	$(MAKE) signoff-compact
+	@echo "SIGNOFF CHAIN PASS base, fix, 800 MHz round, 900 MHz grade and compact derivative"
 
 # PICTURE
 # doc/omu_routed.png is this picture of the fixed base, cut down to 900 pixels and 64 colours.

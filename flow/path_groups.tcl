@@ -65,5 +65,18 @@ foreach {group pattern} $groups {
         puts [format "GROUP %-18s %8.1f %6d %s" $group $worst $count $worst_name]
     }
 }
+# INPUTS
+# Worst setup slack of the paths that start at each group of input ports.
+foreach {group glob} {pix_inputs pix_* col_inputs col_* apb_inputs apb_* rec_ready rec_ready scan_inputs scan_*} {
+    set paths [find_timing_paths -from [get_ports $glob] -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+        puts [format "INPUT %-18s %8s" $group none]
+        continue
+    }
+    set path [lindex $paths 0]
+    puts [format "INPUT %-18s %8.1f %s" $group [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+}
+
 report_worst_slack -max
 report_tns

@@ -19,6 +19,27 @@ def overlap(a, b):
     return max(width, 0.0) * max(height, 0.0)
 
 
+def union_area(region, boxes):
+    """Area of the union of boxes within region, so that halos that overlap count once."""
+    clipped = [(max(b[0], region[0]), max(b[1], region[1]), min(b[2], region[2]), min(b[3], region[3]))
+               for b in boxes]
+    clipped = [b for b in clipped if b[2] > b[0] and b[3] > b[1]]
+    xs = sorted({x for b in clipped for x in (b[0], b[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((b[1], b[3]) for b in clipped if b[0] <= left and b[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
 def wires(path):
     """Routed segments of the signal nets as (layer, x1, y1, x2, y2) in microns."""
     text = open(path).read()
@@ -64,14 +85,16 @@ def main():
     segments = list(wires(arguments.def_file)) if arguments.routing else []
     if arguments.routing and not segments:
         sys.exit(f"{arguments.def_file} has no routed signal wires")
-    print(f"{'region':<22} {'area':>8} {'free':>8} {'cells':>8} {'density':>8}"
-          + "".join(f" {layer:>5}" for layer in PITCH) if arguments.routing else "")
+    header = f"{'region':<22} {'area':>8} {'free':>8} {'cells':>8} {'density':>8}"
+    if arguments.routing:
+        header += "".join(f" {layer:>5}" for layer in PITCH)
+    print(header)
     for item in arguments.region:
         name, numbers = item.split(":")
         region = tuple(float(value) for value in numbers.split(","))
         area = (region[2] - region[0]) * (region[3] - region[1])
-        kept = sum(overlap(region, (box[0] - arguments.halo, box[1] - arguments.halo, box[2] + arguments.halo,
-                                    box[3] + arguments.halo)) for box in memories)
+        kept = union_area(region, [(box[0] - arguments.halo, box[1] - arguments.halo, box[2] + arguments.halo,
+                                    box[3] + arguments.halo) for box in memories])
         free = max(area - kept, 0.0)
         used = sum(overlap(region, box) for box in cells)
         line = f"{name:<22} {area:8.0f} {free:8.0f} {used:8.0f} {100 * used / free if free else 0:7.1f}%"

@@ -15,7 +15,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build/congestio
 
 # REPAIR AT GLOBAL ROUTE
 # Hold keeps 15 ps in hand, because the sign-off's extraction read the fast corner's hold about 7 ps below this
-# stage's estimate on the first full run.
+# stage's estimate on the first full run. A derivative may keep more (route_hold_margin).
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -28,7 +28,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 15}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
