@@ -21,3 +21,11 @@ set utilization_below 0.5
 # of hold between this repair and the sign-off (+3.3 ps at FF): the pin lies 106 um from the flop across the
 # corridor, and the detailed wires came out faster than the global route's estimate. Hold keeps 25 ps in hand.
 set route_hold_margin 25
+
+# SPARE CELLS
+# Global placement leaves some cells over the memories, and a center that must move went to the nearest register
+# even where that register stood over a memory. On the second derivative two clusters for reach moved so to
+# registers over the second colour bank, and legalization put their cells 17 to 25 um from the centers (limit 15).
+# A center now moves only to a register outside every memory and its halo. The grade's 4 um of room does not serve
+# here: no point of the long pin channels of the memory wall has it, so their north ends found no cluster in reach.
+set spare_room 0.0
