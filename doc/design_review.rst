@@ -186,9 +186,9 @@ before these fixes) with the project's own scripts and read-only analyses.
    === ======== ========================================================== ========================================== =========================
    id  severity failing case                                               fix                                        covered by
    === ======== ========================================================== ========================================== =========================
-   C1  high     The merge queue stood mirrored, its 208 M4 pins facing the The queue faces west into the corridor,    floorplan of the second
-                back of the first label row 2.16 um away, where no row     back to back with the first label row      derivative and its
-                lies; its 104 nets averaged 14.9 um against 10.3 um in                                                routed picture
+   C1  high     The merge queue stood mirrored, its 208 M4 pins facing the The queue faces west into the corridor,    floorplan of the
+                back of the first label row 2.16 um away, where no row     back to back with the first label row      released derivative and
+                lies; its 104 nets averaged 14.9 um against 10.3 um in                                                its routed picture
                 the base. No check looks at what a macro's pins face
    C2  medium   "Half a percent below 70%" read as a share of 70% gives    The specification reads it as half a       ``compact-check-floorplan``
                 a floor of 69.65%, and the floorplan stands at 69.651%.    point and says so; the floorplan's 69.65%   
@@ -199,9 +199,9 @@ before these fixes) with the project's own scripts and read-only analyses.
                 old one-point band fails too, so the bad-input run could   which only the floor catches, and the      in CI
                 not show that the floor works                              run looks for the floor's message
    C4  medium   Hold from ``scan_in[7]`` to the first flop of the pclk     The derivative's routing stage keeps 25    sign-off ``slack`` of the
-                chain: +15.2 ps after the repair at global route, +3.3 ps  ps of hold in hand (``route_hold_margin``) second derivative
-                at FF in the sign-off; the pin lies 106 um from the flop
-                and the wires came out faster than estimated
+                chain: +15.2 ps after the repair at global route, +3.3 ps  ps of hold in hand (``route_hold_margin``), released derivative
+                at FF in the sign-off; the pin lies 106 um from the flop   which took 12,392 hold buffers; hold at    (+9.9 ps at FF)
+                and the wires came out faster than estimated               FF is now +9.9 ps
    C5  low      The check compared the pins' order with the base's but     The check compares each pin's layer with   ``compact-check-floorplan-bad``
                 not their layers: ``clk_core`` moved to M6 passed          the reference floorplan; the altered copy  in CI
                                                                            puts a south pin on M3

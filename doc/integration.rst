@@ -3,11 +3,13 @@ Integration notes
 
 The OMU is one hard block, instantiated four times in the vision SoC, one per laser camera. Each copy is
 placed with its west edge towards the sensor receiver and its east edge towards the ejector scheduler.
-Three layouts of the block are handed over, each as the same set of views. The first is the base, closed at
+Four layouts of the block are handed over, each as the same set of views. The first is the base, closed at
 1.2987 ns, with the metal-only fix of the core reset made from its spare cells. The second is the 800 MHz
 round on it, which swaps thresholds to reach 1.25 ns without moving a cell or a wire. The third is the
 900 MHz speed grade, a layout of its own at 1.1111 ns with the same function, die and pins, which takes the
-same place in the SoC's floorplan as the other two.
+same place in the SoC's floorplan as the other two. The fourth is the compact derivative, a layout of its own
+at 1.25 ns with the same function and ports on a die 23.7% smaller, whose outline and pin places are its own
+(section "Compact derivative" below).
 
 Clocks
 ------
@@ -17,8 +19,9 @@ Clocks
    ========== ============ ========================================= ==========================================
    clock      pin (edge)   period                                    notes
    ========== ============ ========================================= ==========================================
-   clk_core   west         1.2987 ns base, 1.25 ns after the ECO,    all datapaths; the tree starts at the pin
-                           1.1111 ns speed grade
+   clk_core   west         1.2987 ns base, 1.25 ns after the ECO     all datapaths; the tree starts at the pin
+                           and in the compact derivative, 1.1111 ns
+                           speed grade
    pclk       south        10 ns                                     APB; asynchronous to clk_core
    ========== ============ ========================================= ==========================================
 
@@ -85,7 +88,9 @@ The block runs from one supply of 0.7 V. The SoC feeds the block's M9 straps fro
 must stay within 3% of the supply per rail, and this 3% is the block's share of the chip's drop budget.
 In the release runs of 1.1 (run record "Release runs of the base and the ECO", section "Release 1.1") the
 block took 1.63% (11.4 mV) on its worst rail at 770 MHz, with and without the fix, and 1.68% (11.8 mV) at
-800 MHz. The 900 MHz grade took 1.84% (12.9 mV) in its record run (run record "900 MHz speed grade"). Both are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
+800 MHz. The 900 MHz grade took 1.84% (12.9 mV) in its record run (run record "900 MHz speed grade"), and the
+compact derivative 1.93% (13.5 mV) from 20 bumps a rail on its smaller grid (run record "Compact derivative").
+All are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
 block's, so the SoC must keep its share within what remains of the chip's budget after the block's 3%.
 
 The memories' power in the sign-off has two parts. Their Liberty views carry some internal power of their
@@ -107,7 +112,8 @@ In the release run of the base the memories came to 95.4 mW, so 48.4 mW from the
 above, and 97.1 mW at 800 MHz. The views are the platform's stand-ins, not characterized memories, and the 47 mW are estimates, so
 both parts are estimates. Because the two parts may describe the same power twice, the memories' share, the
 block's total (108.4 mW for the base, 108.4 mW with the fix, 110.7 mW after the 800 MHz round and
-118.1 mW for the 900 MHz grade, with 103.0 mW in its memories, all at TT) and the drops above, which the same currents drive, most likely err high.
+118.1 mW for the 900 MHz grade, with 103.0 mW in its memories, and 110.8 mW for the compact derivative, with
+97.2 mW in its memories, all at TT) and the drops above, which the same currents drive, most likely err high.
 
 Test
 ----
@@ -205,13 +211,47 @@ cluster's center):
    spare_c52  4.2, 132.0      reach, farthest logic 34.5 um
    ========== =============== ==============================
 
+Compact derivative
+------------------
+
+The compact derivative replaces the base in the SoC's floorplan where area counts more than the common
+footprint of the other three layouts. Its die is 254.99 x 213.84 um (54,527 um2) against the base's 292.63 x
+244.08 um, with the core 2.16 um inside each edge. Its function, ports, port names, clocks, resets, port
+budgets as shares of the period, test and power rules are those of the other layouts; only the outline, the
+macro places and the pin places differ. Every pin lies on the same edge and layer as in the base and in the
+base's order along that edge, but the pins stand closer together:
+
+.. table:: Pins of the compact derivative (die coordinates along the edge, um)
+
+   ======== ======= ================= ==========================================================================
+   edge     layer   stretch           pins
+   ======== ======= ================= ==========================================================================
+   west     M4      92.60 to 121.21   ``pix_data`` 92.60 to 116.70, ``col_data`` 103.16 to 120.88,
+                                      ``clk_core`` 96.35, ``rst_core_n`` 100.52, ``pix_valid``, ``pix_sol``,
+                                      ``pix_sop`` 100.91 to 101.63, ``col_valid`` 106.19, ``col_sol`` 121.21
+   east     M4      50.60 to 121.21   ``pt_label`` 50.60 to 55.26, ``pt_valid`` 52.91, ``pt_rgb`` 55.84 to
+                                      102.11, ``pt_height`` 59.87 to 96.35, ``rec_valid`` 64.52,
+                                      ``rec_ready`` 65.10, ``rec_last`` 65.68, ``rec_data`` 68.56 to 121.21,
+                                      ``pt_sop`` 84.20
+   south    M5      74.17 to 189.18   ``apb_paddr`` 74.17 to 132.25, ``apb_pwdata`` 79.98 to 142.72,
+                                      ``apb_prdata`` 133.40 to 172.91, ``scan_in`` 76.52 to 189.18,
+                                      ``scan_out`` 174.06 to 182.22, ``pclk`` 82.33, ``presetn`` 89.29
+   ======== ======= ================= ==========================================================================
+
+The buses interleave as in the base; the LEF and DEF views give every pin. The derivative's own grid is fed
+from 20 bumps a rail at the same 50 um pitch, and its drop was 1.93% (13.5 mV) on the worst rail. Its
+timing views are those of a layout of its own (section "Views" below), so the SoC balances its tree to them
+when it takes the derivative. Its spare clusters (43, 774 cells) stand elsewhere than the base's, so a
+metal-only fix made for the base does not carry over to it.
+
 Views
 -----
 
-``make views`` writes the views of the three hand-off layouts: the base with the metal-only fix, signed off
-at 770 MHz, into ``build/fix/views``, the 800 MHz round on it into ``build/eco/views`` and the 900 MHz grade
-into ``build/g900/views`` (``FIX``, ``ECO`` and ``G900`` on the command line move them). ``make views-fix``,
-``make views-eco`` and ``make views-900`` build one set alone. The base
+``make views`` writes the views of the four hand-off layouts: the base with the metal-only fix, signed off
+at 770 MHz, into ``build/fix/views``, the 800 MHz round on it into ``build/eco/views``, the 900 MHz grade
+into ``build/g900/views`` and the compact derivative into ``build/compact/views`` (``FIX``, ``ECO``, ``G900``
+and ``COMPACT`` on the command line move them). ``make views-fix``, ``make views-eco``, ``make views-900`` and
+``make views-compact`` build one set alone. The base
 without the fix is an intermediate database and gets no views. The views are taken from the routed
 databases as they stand and never rebuild them. A set is written again when the content of its database,
 its constraints or the view script changes. Each Liberty view is written in a session of its own, one make
@@ -224,9 +264,13 @@ tree delay is 358.4 ps at SS (base with the fix 378.2 ps), 265.7 ps at TT (277.2
 (220.4), its pclk tree delay 102.7 ps at SS (73.3), and ``rec_valid`` leaves 543.2 ps after clk_core at SS
 into 10 fF (550.8). The SoC balances its tree to the grade's own views when it takes the grade.
 
+The compact derivative's views differ in their outline and pins as well as in their timing: its clk_core
+tree delay is 362.4 ps at SS, 265.2 ps at TT and 210.5 ps at FF, its pclk tree delay 75.6 ps at SS, and
+``rec_valid`` leaves 520.7 ps after clk_core at SS into 10 fF. Its clk_core pin allows 1,213.4 ps at SS.
+
 The 800 MHz files carry the name ``omu_eco`` in place of ``omu`` (``omu_eco_SS.lib`` with the library
-``omu_eco_SS``, and so on) and the grade's ``omu_900``, so that the sets can be read side by side. The cell
-is ``omu`` in all three.
+``omu_eco_SS``, and so on), the grade's ``omu_900`` and the derivative's ``omu_compact``, so that the sets can
+be read side by side. The cell is ``omu`` in all four.
 
 .. table:: Views of one layout (names of the 770 MHz set)
 
@@ -293,5 +337,7 @@ only when the check fails. The ``work`` folder beside the views holds the sessio
 without driving cells that the Liberty views were made from, and ``sources.sha256``, the hashes of the
 files each set was made from.
 
-Both layouts have SIGNOFF PASS (run records "Whole sign-off of the base, rebuilt from the checkout" and
-"Timing ECO to 1.25 ns"), and their views were built from those databases at the same commit.
+Every handed-over layout has SIGNOFF PASS with the release bars (run record "Release runs of the base and the
+ECO", sections "Release 1.2" and "Release 1.3"), and its views were built from that database at the same
+commit. The compact derivative's views gave VIEWS PASS in the work tree at ``65c4816``, from the same routed
+database as its release run.

@@ -719,6 +719,12 @@ at ``clk_core`` in the west pin gap and is built by the base's tree settings, wi
 buffers beside the registers that talk to them; the farthest sinks, in the feature block, lie at least 330 um
 of wire from the root. The port paths stay short, since the pixel and colour inputs are
 registered beside the west pins, the point and record outputs leave from registers beside the east pins, and
-the APB unit sits in the corridor above the south pins. The derivative carries spare clusters by the base's
-stage, mix and reach rules, found by query on its own placement: 40 clusters (30 by bin and 10 over the risk
-units), 720 cells.
+the APB unit sits in the corridor above the south pins. The routing stage's hold repair keeps 25 ps in hand,
+where the base's keeps 15, because a port path of the first derivative lost 12.9 ps of hold to detailed
+routing (design review C4); it costs about 12,400 hold buffers and 0.25 mW.
+
+The derivative carries spare clusters by the base's stage, mix and reach rules, found by query on its own
+placement: 43 clusters (30 by bin, 10 over the risk units and 3 for reach), 774 cells. Global placement leaves
+some registers over the memories, so a center that must move goes only to a register outside every memory and
+its halo; without that rule two clusters for reach went over the second colour bank, and legalization put
+their cells up to 25 um away (run record "Compact derivative").

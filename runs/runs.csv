@@ -38,3 +38,12 @@ release_1_2,release run of the base,53.13,0,8.91,0,0,38992,8c7e2b1,make signoff 
 release_1_2,release run of the base with the metal-only fix,53.13,0,8.91,0,0,38992,8c7e2b1,make signoff SIGNOFF_FLAGS=--release
 release_1_2,release run of the 800 MHz round on the fixed base,26.51,0,8.91,0,0,38992,8c7e2b1,make signoff SIGNOFF_FLAGS=--release
 release_1_2,release run of the 900 MHz grade,53.32,0,9.52,0,0,39021,8c7e2b1,make signoff SIGNOFF_FLAGS=--release
+compact,synthesis at 1.25 ns (own estimate),9,,not run,,,35987.3,e336eba,make compact-synth
+compact,first route (pin boxes turned; work tree),,,,0,400 router markers,,e336eba (work tree),make compact-finish
+compact,first derivative global placement,-144.34,-939.52,not run,,not routed,,e336eba,make compact-detail
+compact,first derivative detailed placement,26.35,0,not run,,not routed,,e336eba,make compact-detail
+compact,first derivative sign-off (frozen and record could not run),51.52,0,3.25,0,0,38963,e336eba,make signoff-compact
+compact,second derivative routed (spare clusters 17.6 to 25.4 um off),93.40,0,16.25,0,0,,4991c66,make signoff-compact SIGNOFF_FLAGS=--record
+compact,third derivative global placement,-70.04,-324.31,not run,,not routed,,ac6ec19,make compact-detail
+compact,third derivative detailed placement,35.95,0,not run,,not routed,,ac6ec19,make compact-detail
+compact,third derivative sign-off with --record,44.39,0,9.87,0,0,39713,ac6ec19,make signoff-compact SIGNOFF_FLAGS=--record
