@@ -153,7 +153,7 @@ model-check:
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, so that a run shows all misses. The floorplan check on the altered copy
 # passes here only when it fails on the memory that was turned. The compact derivative builds inside the run's folder.
-CI_STEPS = model-check signoff-sources g900-bench detail eq early check-floorplan compact-ci
+CI_STEPS = model-check signoff-sources g900-bench fix-bench-late detail eq early check-floorplan compact-ci
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
