@@ -656,13 +656,13 @@ narrows the columns and puts the memories along the edges, with their pins facin
                                 the second colour bank facing east; the two colour banks stand back to back
                                 with the calibration pair, one halo apart
    corridor             (42.9)  under the wall along the south edge, from the peak search block to the merge
-                                queue: the point path, the cubic correction and colour select, the APB unit
-                                above the south pins and most of the feature pipeline
+                                queue: the point path to the label rows, the label decision, the APB unit
+                                above the south pins and part of the feature pipeline
    feature channel      11.93   the second colour bank's pins
    feature block        62.93   in the north-east corner: the 256x64 feature half and the 256x256 feature
                                 macro facing each other across a 12.96 um pin channel
-   east region          72.93   between the label rows and the feature block: the label decision, the
-                                record output and the point registers by the east pins
+   east region          74.86   east of the wall, between the label rows and the feature block: the
+                                feature pipeline, the record output and the point registers by the east pins
    label rows           46.40   the two label rows facing each other in the south-east corner, and the merge
                                 queue back to back with the first of them, facing the label logic in the
                                 corridor
@@ -683,7 +683,7 @@ outside the halos, about 58% on average against 33% in the base. The logic that 
 the corridor and in the east region, where the feature pipeline and the label logic hold about half of the
 cells. The lane channels keep the base's 8.64 um of rows between two halos. The narrowest logic channels are
 the result and feature channels, 11.93 um wide with 7.6 um of rows. The result channel carries the buses of
-four result banks and a colour bank, about 600 memory pins along 166 um, and crosses 330 M3 and 248 M5 tracks
+four result banks and a colour bank, about 650 memory pins along 166 um, and crosses 330 M3 and 248 M5 tracks
 of its width upright. The first placements are judged by the density and routing use of each region
 (run record "Compact derivative").
 
