@@ -14,7 +14,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT)/flow LATE=$(COMPACT
 	FUNC_SDC=$(COMPACT_SDC) GRADE_SETTINGS=$(COMPACT_SETTINGS) FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl \
 	PIN_ORDER_DEF=$(BUILD)/floorplan.def CROSSING_PERIODS=$(COMPACT_PERIOD)
 
-.PHONY: compact-sources compact-synth compact-floorplan compact-place compact-detail compact-finish compact-checks \
+.PHONY: compact-sources compact-synth compact-floorplan compact-place compact-detail compact-finish compact-checks compact-maps \
 	compact-check-floorplan compact-check-floorplan-bad compact-eq compact-signoff compact-try compact-bench \
 	compact-picture compact-ci signoff-compact
 
@@ -121,6 +121,21 @@ signoff-compact: compact-signoff
 compact-ci: compact-detail
 	$(MAKE) compact-check-floorplan
 	$(MAKE) compact-check-floorplan-bad
+
+# DENSITY AND ROUTING USE MAPS
+# The derivative's global placement as a map of standard-cell density over free rows, and its routed layout as a
+# map of the signal layers' use, beside the fixed base's global placement for comparison. The pictures in doc/
+# come from this target; the floorplan, where no cell is placed yet, must fail the script.
+compact-maps: $(COMPACT)/late/final.def $(BUILD)/place.def flow/density_map.py
+	$(PYTHON) flow/density_map.py $(COMPACT)/flow/place.def doc/omu_compact_place_density.png --pixels 5 \
+		| tee $(COMPACT)/late/density_place.txt
+	$(PYTHON) flow/density_map.py $(COMPACT)/late/final.def doc/omu_compact_route_use.png --routing --pixels 5 \
+		| tee $(COMPACT)/late/density_route.txt
+	$(PYTHON) flow/density_map.py $(BUILD)/place.def doc/omu_place_density.png --pixels 5 \
+		| tee $(COMPACT)/late/density_base_place.txt
+	! $(PYTHON) flow/density_map.py $(COMPACT)/flow/floorplan.def $(COMPACT)/late/density_bad.png \
+		> $(COMPACT)/late/density_bad.txt 2>&1
+	grep '^DENSITY FAIL' $(COMPACT)/late/density_bad.txt
 
 # PICTURE
 # doc/omu_compact_routed.png is the routed derivative, cut down to 900 pixels and 64 colours.
