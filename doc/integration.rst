@@ -330,14 +330,18 @@ driving cells and loads of the block's own runs.
 
 After each set is written, the make target checks its three Liberty views (one cell ``omu``, both clock
 pins with their clock tree delay, the arcs above, and at every output a clock-to-output that falls from
-SS to TT to FF) and prints the clock-to-output of ``rec_valid`` at 10 fF at each corner: 559.0, 398.7 and
-307.1 ps at SS, TT and FF in both sets, since the ECO did not touch that path.
+SS to TT to FF) and prints the clock-to-output of ``rec_valid`` at 10 fF at each corner (``make views`` in
+the clean clone of the release run of 1.3): 550.8, 393.5 and 303.7 ps at SS, TT and FF in the fixed base's
+set and in the 800 MHz round's, which did not touch that path, 543.2, 390.2 and 303.6 ps in the grade's and
+520.7, 372.1 and 287.6 ps in the derivative's. The 559.0, 398.7 and 307.1 ps that this paragraph gave before
+were read on the views of release 1.0, whose base had no spare cells.
 ``make views-check-bad`` runs the same check with the SS view given in place of the FF one, and passes
 only when the check fails. The ``work`` folder beside the views holds the session logs, the constraints
 without driving cells that the Liberty views were made from, and ``sources.sha256``, the hashes of the
 files each set was made from.
 
 Every handed-over layout has SIGNOFF PASS with the release bars (run record "Release runs of the base and the
-ECO", sections "Release 1.2" and "Release 1.3"), and its views were built from that database at the same
-commit. The compact derivative's views gave VIEWS PASS in the work tree at ``65c4816``, from the same routed
-database as its release run.
+ECO", section "Release 1.3"). ``make views`` in the clean clone of commit ``9b127c0``, right after its
+release run, built the views of all four from those databases and gave VIEWS PASS for each: the clk_core pin
+allows 1,252.6 ps at SS in the fixed base's set (period 1,298.7 ps), 1,230.0 ps in the round's (1,250 ps),
+1,064.7 ps in the grade's (1,111.1 ps) and 1,213.4 ps in the derivative's (1,250 ps).

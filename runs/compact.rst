@@ -200,6 +200,46 @@ Its whole sign-off with ``SIGNOFF_FLAGS=--record`` (``make signoff-compact`` in 
 The crossing bench ran at 1,250 ps (32 runs, 160,000 core resets, no miss), and the proof of the routed
 netlist against the derivative's RTL was EQUIVALENT.
 
+The release run of 1.3 (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``9b127c0``; run
+record "Release runs of the base and the ECO", section "Release 1.3") built the same layout again inside the
+whole chain and gave SIGNOFF PASS on 30 checks with the release bars, ``record`` and ``frozen`` among them,
+with every figure above unchanged (setup +44.394 ps at SS, hold +9.874 ps at FF, 625,645.6 um of wire).
+
+Density and routing use maps
+----------------------------
+
+``make compact-maps`` (``flow/density_map.py``) draws the released derivative's global placement as the
+standard-cell area over the free rows of each 4.32 um tile, its routed layout as the highest use of the
+signal layers M2 to M7 in each tile, and the fixed base's global placement beside them for comparison. Dark
+blue is 0%, green 50%, yellow 75%, red 100% and more; memories and their halos are grey, tiles with almost
+no free rows black. It ran in the clean clone of the release run of 1.3 at ``cbaef97`` (the release commit
+with this script added) on that run's databases, which it did not rebuild; on the derivative's floorplan,
+where no cell is placed yet, it fails as it must (``DENSITY FAIL ... 0 cells placed``).
+
+.. code-block:: text
+
+   derivative, global placement: 68183 cells, free area in tiles above 70%: 0.4%, above 80%: 0.0%
+     densest tiles 86.1% at (179.3, 45.4), 73.3% at (179.3, 209.5), 73.0% at (45.4, 110.2)
+   derivative, routed: routing use above 70%: 0.1% of the free area, above 80%: 0.0%
+     busiest tiles 72.7% at (110.2, 23.8), 66.7% at (105.8, 23.8), 65.1% at (118.8, 15.1)
+   fixed base, global placement: 67550 cells, free area in tiles above 70%: 0.2%, above 80%: 0.0%
+     densest tiles 107.5% at (183.6, 196.6), 101.4% at (183.6, 192.2), 76.0% at (183.6, 222.5)
+
+.. image:: ../doc/omu_compact_place_density.png
+   :width: 300
+
+.. image:: ../doc/omu_place_density.png
+   :width: 340
+
+The derivative's global placement fills its channels and the corridor evenly at 50 to 65%, where the base
+leaves most of its core near empty. The derivative's densest tiles lie along x = 179 um, in the feature
+channel beside the second colour bank's pins, where each tile holds only a few rows beside the halo. The
+routed map's busiest tiles lie in the corridor above the south pins; no tile of free rows reaches 80% on any
+signal layer.
+
+.. image:: ../doc/omu_compact_route_use.png
+   :width: 300
+
 Cost against the fixed base
 ---------------------------
 

@@ -188,3 +188,73 @@ minutes (``SIGNOFF CHAIN PASS base, fix, 800 MHz round and 900 MHz grade``). The
 ``tb/pending``, whose one row, a fault of the locked bench, is the project's own and counts as nothing open.
 No run log of either chain printed the bench's ``ERROR stimulus`` message; only the bench's compile log,
 which lists the source, holds it.
+
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``9b127c0``. Its release runs are the five whole sign-offs of one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of that commit, with an empty build folder, beside the locked
+copy of the limits (so ``lock`` ran in each): the flow rebuilt the base from synthesis to GDS, ran its own
+checks, its proof and its sign-off, made the metal-only fix and the 800 MHz round on it, each proved and
+signed off, built the 900 MHz grade from synthesis to GDS with its own checks, proof and sign-off, and then
+built the compact derivative from synthesis to GDS on its own floorplan, with its own checks (the crossing
+bench at 1,250 ps and the crossing skew on its layout among them), its proof and its sign-off. Each sign-off
+ran with the release bars, which count the design's own bench alone, leave nothing open and compare the
+figures with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release          (clean clone of 9b127c0, build folder empty)
+   SHIFT PASS 8 chains, 15072 flops              (own checks of the base)
+   spares: 53 of 53 clusters, 954 cells, 0 used, farthest logic 32.3 um from a cluster
+   Verdict: EQUIVALENT (exit 0) ...              (make base-eq)
+   SIGNOFF PASS omu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FIX every one of 228699 cells is unchanged in master and place
+   FIX crossing arrivals: request 127.0 ps, acknowledgement 118.7 ps, skew 8.3 ps (at most 625)
+   Verdict: EQUIVALENT (exit 0) ...              (make fix-eq)
+   SIGNOFF PASS omu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   COUNT PASS 36 changed instances are 0.04% of the base, limit 3%
+   Verdict: EQUIVALENT (exit 0) ...              (make eco-eq)
+   SIGNOFF PASS omu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   spares: 60 of 60 clusters, 1080 cells, 0 used, farthest logic 32.8 um from a cluster
+   SKEW slow skew 21.9 ps (at most 555.5)
+   SIGNOFF PASS omu_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SHIFT PASS 8 chains, 15072 flops              (own checks of the derivative)
+   VT PASS SLVT share 2.2% of 89575 standard cells, limit 32%
+   CROSSING PASS error with effect 0, ... (32 runs, 160000 core resets ...)    (at 1250.0 ps)
+   spares: 43 of 43 clusters, 774 cells, 0 used, farthest logic 29.6 um from a cluster
+   utilization at the floorplan 69.65%, core 250.67 x 209.52 um, 21 memories
+   114967 passed, 0 failed                       (floorplan and scan check of the derivative)
+   DRC 0 markers in the routed layout
+   SKEW slow skew 66.4 ps (at most 625.0)
+   SKEW fast skew 34.1 ps (at most 625.0)
+   SKEW slow skew 2738.7 ps (at most 625.0)     (heavy load on the acknowledgement, must fail)
+   Verdict: EQUIVALENT (exit 0) ...              (make compact-eq)
+   PASS  frozen       1 of 1 items passed, 249 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS omu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF CHAIN PASS base, fix, 800 MHz round, 900 MHz grade and compact derivative
+   real    93m57.265s
+
+The base, the fix, the 800 MHz round and the grade rebuilt to the routed DEFs of release 1.2, byte for byte
+(SHA-1 ``973f445`` for the base, ``20fef35`` for the fix, ``202cb9b`` for the round and ``c5a17b6`` for the
+grade), and so to its figures: setup +53.1, +53.1, +26.5 and +53.3 ps at SS, hold +8.9, +8.9, +8.9 and
++9.5 ps at FF, drop 1.63, 1.63, 1.68 and 1.84%, power 108.4, 108.4, 110.7 and 118.1 mW at TT (estimates).
+The derivative gave the figures of its ``--record`` run at ``ac6ec19`` (run record "Compact derivative"):
+setup +44.4, +287.3 and +348.8 ps at SS, TT and FF, hold +28.2, +15.5 and +9.9 ps, shift mode +5,280 ps or
+more, drop 1.93% (13.5 mV), 110.8 mW at TT (estimate), 89,575 placed cells, 12,604.0 um2 of cells,
+625,646 um of wire, no router or DRC marker, die 54,526.6 um2 and 48,828 profiles/s. Its ``frozen`` check
+compared its ports with the routed base of the same run.
+
+Each of the five runs caught 29 of the 30 mutants drawn over all modules and 19 of the 20 drawn over the
+control logic with the design's own bench; the survivors are the merge queue's mask bit (all) and the lost
+reset of lane 1's ``stage3_head`` (control), listed in the README. The clock gate's test-enable mutant
+(number 14) was proved equivalent by the sign-off in the runs of the base, the fix and the round, and set
+aside by its rule for scan-mode mutants, without proof, and redrawn in those of the grade and the derivative;
+why the same mutant ends differently on the same RTL was not looked into. The ``rtl`` check left 559 compare
+points of the base, 365 of the fix and of the round, 379 of the grade and 372 of the derivative to random
+cycles. The DRC deck ran on 150 of the die's 750 windows in each run.
+
+CI from a clean clone of ``9b127c0`` with an empty home folder passed all ten steps (``make ci`` 361 s).

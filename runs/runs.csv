@@ -47,3 +47,8 @@ compact,second derivative routed (spare clusters 17.6 to 25.4 um off),93.40,0,16
 compact,third derivative global placement,-70.04,-324.31,not run,,not routed,,ac6ec19,make compact-detail
 compact,third derivative detailed placement,35.95,0,not run,,not routed,,ac6ec19,make compact-detail
 compact,third derivative sign-off with --record,44.39,0,9.87,0,0,39713,ac6ec19,make signoff-compact SIGNOFF_FLAGS=--record
+release_1_3,release run of the base,53.13,0,8.91,0,0,38992,9b127c0,make signoff SIGNOFF_FLAGS=--release
+release_1_3,release run of the base with the metal-only fix,53.13,0,8.91,0,0,38992,9b127c0,make signoff SIGNOFF_FLAGS=--release
+release_1_3,release run of the 800 MHz round on the fixed base,26.51,0,8.91,0,0,38992,9b127c0,make signoff SIGNOFF_FLAGS=--release
+release_1_3,release run of the 900 MHz grade,53.32,0,9.52,0,0,39021,9b127c0,make signoff SIGNOFF_FLAGS=--release
+release_1_3,release run of the compact derivative,44.39,0,9.87,0,0,39713,9b127c0,make signoff SIGNOFF_FLAGS=--release
