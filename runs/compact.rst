@@ -17,17 +17,17 @@ from that netlist by the base's rule at 70%:
 
 .. table:: Outline of the derivative
 
-   ================================================ ================ ================
-   item                                             derivation       measured
-   ================================================ ================ ================
-   standard cells of the synthesized netlist        9,271.1 um2      9,271.1 um2
-   macros                                           27,108.6 um2     27,108.6 um2
-   taps and row-end cells                           272.2 um2 (guess) 201.1 um2 (6,898)
-   core at 70%                                      52,360 um2       52,520 um2
-   core (whole rows and sites, 1.2 to 1)            250.67 x 209.52  250.67 x 209.52
-   die (2.16 um margin)                             254.99 x 213.84  54,527 um2
-   utilization at the floorplan                     70%              69.65%
-   ================================================ ================ ================
+   ================================================ ================== ================
+   item                                             derivation         measured
+   ================================================ ================== ================
+   standard cells of the synthesized netlist        9,271.1 um2        9,271.1 um2
+   macros                                           27,108.6 um2       27,108.6 um2
+   taps and row-end cells                           272.2 um2 (guess)  201.1 um2 (6,898)
+   core at 70%                                      52,360 um2         52,520 um2
+   core (whole rows and sites, 1.2 to 1)            250.67 x 209.52    250.67 x 209.52
+   die (2.16 um margin)                             254.99 x 213.84    54,527 um2
+   utilization at the floorplan                     70%                69.65%
+   ================================================ ================== ================
 
 The height rounded up to whole rows costs 0.21 points and the taps that came out fewer than the guess 0.14.
 The die is 23.7% below the base's 71,424 um2 and under the limit of 55,000 um2.
