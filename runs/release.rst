@@ -257,4 +257,5 @@ why the same mutant ends differently on the same RTL was not looked into. The ``
 points of the base, 365 of the fix and of the round, 379 of the grade and 372 of the derivative to random
 cycles. The DRC deck ran on 150 of the die's 750 windows in each run.
 
-CI from a clean clone of ``9b127c0`` with an empty home folder passed all ten steps (``make ci`` 361 s).
+CI from a clean clone of ``9b127c0`` with an empty home folder passed all ten steps (``make ci`` 361 s),
+and again at ``1d24f23``, which adds the maps' script and these records (365 s).
