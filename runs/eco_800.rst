@@ -111,7 +111,8 @@ extraction.
    COUNT resized       59   0.07%
    COUNT SLVT share 2.56% in the base, 2.61% after the ECO (79771 standard cells)
    COUNT PASS 59 changed instances are 0.07% of the base, limit 3%
-   Verdict: EQUIVALENT (exit 0)
+   proof EQUIVALENT                   (make eco-eq; its verdict line in tools/, "Log excerpts of the
+                                      in-house tools")
    PASS  frozen       5 of 5 items passed, 892 s
    PASS  slack        36 of 36 items passed, 871 s
    PASS  drc          3 of 3 items passed
@@ -152,10 +153,9 @@ patched RTL. The script is unchanged: threshold swaps only, aiming at 20 ps by o
 
 .. code-block:: text
 
-   Iter | Resized | WNS     | TNS    | Viol | Worst endpoint
-      0 |       0 | -2.639  | -313.6 |   31 | g_lane[0].u_peak_lane.g_bank[0].state_bank.macro/wd_in[34]
-     1c |      36 | 19.991  |   -0.0 |    1 | u_feature.stage2_ay_part[2][20]$_DFF_P_/D
-   [INFO RSZ-0051] Resized 36 instances: 0 up, 0 up match, 0 down, 36 VT
+   repair: worst slack -2.6 ps (31 endpoints, worst at state_bank wd_in[34] of lane 0) before the swaps,
+           +20.0 ps after 36 threshold swaps (the repair's own lines in tools/,
+           "Log excerpts of the in-house tools")
    COUNT resized       36   0.04%
    COUNT SLVT share 1.79% in the base, 1.81% after the ECO (80913 standard cells)
    COUNT PASS 36 changed instances are 0.04% of the base, limit 3%

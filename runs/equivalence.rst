@@ -9,8 +9,9 @@ reset named. It ran into its 30-minute budget and gave no answer:
 
 .. code-block:: text
 
-   diagnosis: no trace: runs made paired registers differ, but no port showed it; 2039 registers of the golden stayed unknown
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset, which may be rst_core_n=0
+   no answer (exit 2): no relation between the registers found; 2,039 registers of the reference stayed
+   unknown; the proof asked for the reset to be named (its own lines in tools/, "Log excerpts of the
+   in-house tools")
 
 The reference holds a constant x (``x Const in omu`` among its findings), and many registers have no reset. We
 named both reset pins, held for four clocks so that the synchronizers pass them on, let an x of the RTL stand

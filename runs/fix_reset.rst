@@ -113,7 +113,8 @@ registers from a list that the round writes, and the hints come from the patched
    spare_c16_dff0 stands for u_apb.core.offline_sync.stage1$_DFF_P_
    spare_c16_dff1 stands for u_apb.core.offline_sync.stage2$_DFF_P_
    spare_c43_dff0 stands for u_apb.core.offline_sync.g_third.stage3$_DFF_P_
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+   proof EQUIVALENT, with a checked certificate, registers free (the verdict line in tools/, "Log
+   excerpts of the in-house tools")
 
 (``make fix-eq``; the used NAND is counted among the eight kept, the ninth cell, the AND-OR gate, is the
 base's own.)

@@ -152,7 +152,7 @@ own checks (``make g900-checks``) and proof (``make g900-eq``) passed:
    SKEW slow skew 21.9 ps (at most 555.5)
    SKEW fast skew 5.5 ps (at most 555.5)
    SKEW slow skew 1336.3 ps (at most 555.5)                             (copy with 400 fF, must fail)
-   Verdict: EQUIVALENT (exit 0)                                          (routed netlist against its RTL, 56 s)
+   proof EQUIVALENT                                                      (routed netlist against its RTL, 56 s)
 
 By group on the routed layout with its own extraction and the tree (``flow/path_groups.tcl``,
 ``OMU_TREE=1``):

@@ -6,6 +6,9 @@ empty (base at commit 0c570b7, ECO at commit 9a38cf6), each with its own output 
 counts the design's own bench alone, leaves nothing open, and compares the figures with
 ``runs/signoff.csv``.
 
+In the excerpts of this record, ``proof EQUIVALENT`` stands for the verdict line of the equivalence proof,
+which the tools' notes keep word for word (``tools/``, "Log excerpts of the in-house tools").
+
 .. code-block:: text
 
    signoff run signoff/omu.toml --release --out build/signoff/omu_release
@@ -88,7 +91,7 @@ the design's own bench alone, leave nothing open and compare the figures with ``
    make signoff SIGNOFF_FLAGS=--release          (clean clone of 1ec2875, build folder empty)
    SHIFT PASS 8 chains, 15072 flops              (own checks of the base, with 53 unused spare scan flops)
    spares: 53 of 53 clusters, 954 cells, 0 used, farthest logic 32.3 um from a cluster
-   Verdict: EQUIVALENT (exit 0) ...              (make base-eq)
+   proof EQUIVALENT                              (make base-eq)
    PASS  mutants      2 of 2 items passed, 1317 s
          note: survivor 14 (all): rtl/omu_clock_gate.sv:9: u_apb.core.registers.bank_gate.scan_en stuck at 1
          note: survivor 16 (all): rtl/omu_rf_64x64.sv:14: u_label.merge_queue.write_mask[16] stuck at 0
@@ -96,11 +99,11 @@ the design's own bench alone, leave nothing open and compare the figures with ``
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS omu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    FIX every one of 228699 cells is unchanged in master and place
-   Verdict: EQUIVALENT (exit 0) ...              (make fix-eq)
+   proof EQUIVALENT                              (make fix-eq)
    PASS  frozen       7 of 7 items passed, 794 s
    SIGNOFF PASS omu_fix: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    COUNT PASS 36 changed instances are 0.04% of the base, limit 3%
-   Verdict: EQUIVALENT (exit 0) ...              (make eco-eq)
+   proof EQUIVALENT                              (make eco-eq)
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS omu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    SIGNOFF CHAIN PASS base, fix and 800 MHz round
@@ -133,7 +136,7 @@ limits, so ``lock`` ran in each.
    make signoff SIGNOFF_FLAGS=--release          (clean clone of 8c7e2b1, build folder empty)
    SHIFT PASS 8 chains, 15072 flops              (own checks of the base)
    spares: 53 of 53 clusters, 954 cells, 0 used, farthest logic 32.3 um from a cluster
-   Verdict: EQUIVALENT (exit 0) ...              (make base-eq)
+   proof EQUIVALENT                              (make base-eq)
    PASS  lock         3 of 3 items passed, 0 s
    PASS  mutants      2 of 2 items passed, 1004 s
          note: all: set aside by rule, without proof, and redrawn: 14. Each changes only a RAM's idle pins, ...
@@ -142,11 +145,11 @@ limits, so ``lock`` ran in each.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS omu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    FIX every one of 228699 cells is unchanged in master and place
-   Verdict: EQUIVALENT (exit 0) ...              (make fix-eq)
+   proof EQUIVALENT                              (make fix-eq)
    PASS  frozen       7 of 7 items passed, 331 s
    SIGNOFF PASS omu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
    COUNT PASS 36 changed instances are 0.04% of the base, limit 3%
-   Verdict: EQUIVALENT (exit 0) ...              (make eco-eq)
+   proof EQUIVALENT                              (make eco-eq)
    SIGNOFF PASS omu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SHIFT PASS 8 chains, 15072 flops              (own checks of the grade)
    VT PASS SLVT share 2.6% of 81417 standard cells, limit 32%
@@ -155,7 +158,7 @@ limits, so ``lock`` ran in each.
    SKEW slow skew 21.9 ps (at most 555.5)
    SKEW fast skew 5.5 ps (at most 555.5)
    SKEW slow skew 1336.3 ps (at most 555.5)     (copy with 400 fF, must fail)
-   Verdict: EQUIVALENT (exit 0) ...              (make g900-eq)
+   proof EQUIVALENT                              (make g900-eq)
    PASS  frozen       3 of 3 items passed, 349 s
    PASS  goals        6 of 6 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
@@ -208,14 +211,14 @@ figures with ``runs/signoff.csv``.
    make signoff SIGNOFF_FLAGS=--release          (clean clone of 9b127c0, build folder empty)
    SHIFT PASS 8 chains, 15072 flops              (own checks of the base)
    spares: 53 of 53 clusters, 954 cells, 0 used, farthest logic 32.3 um from a cluster
-   Verdict: EQUIVALENT (exit 0) ...              (make base-eq)
+   proof EQUIVALENT                              (make base-eq)
    SIGNOFF PASS omu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    FIX every one of 228699 cells is unchanged in master and place
    FIX crossing arrivals: request 127.0 ps, acknowledgement 118.7 ps, skew 8.3 ps (at most 625)
-   Verdict: EQUIVALENT (exit 0) ...              (make fix-eq)
+   proof EQUIVALENT                              (make fix-eq)
    SIGNOFF PASS omu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
    COUNT PASS 36 changed instances are 0.04% of the base, limit 3%
-   Verdict: EQUIVALENT (exit 0) ...              (make eco-eq)
+   proof EQUIVALENT                              (make eco-eq)
    SIGNOFF PASS omu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    spares: 60 of 60 clusters, 1080 cells, 0 used, farthest logic 32.8 um from a cluster
    SKEW slow skew 21.9 ps (at most 555.5)
@@ -230,7 +233,7 @@ figures with ``runs/signoff.csv``.
    SKEW slow skew 66.4 ps (at most 625.0)
    SKEW fast skew 34.1 ps (at most 625.0)
    SKEW slow skew 2738.7 ps (at most 625.0)     (heavy load on the acknowledgement, must fail)
-   Verdict: EQUIVALENT (exit 0) ...              (make compact-eq)
+   proof EQUIVALENT                              (make compact-eq)
    PASS  frozen       1 of 1 items passed, 249 s
    PASS  goals        5 of 5 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
