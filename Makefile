@@ -28,7 +28,10 @@ define content_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(GRADE_SETTINGS)
+# A derivative whose settings file reads another's names both in SETTINGS_SOURCES, so that its stages rerun when either
+# changes.
+SETTINGS_SOURCES ?= $(GRADE_SETTINGS)
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(SETTINGS_SOURCES)
 
 # SYNTHESIS
 $(BUILD)/synth.key: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
@@ -125,7 +128,8 @@ path-groups:
 
 # CHECKS
 # A derivative adds its own settings and the floorplan whose pin order it keeps.
-CHECK_FLOORPLAN_OPTIONS = $(if $(CHECK_SETTINGS),--extra-settings $(CHECK_SETTINGS)) $(if $(PIN_ORDER_DEF),--pin-order $(PIN_ORDER_DEF))
+CHECK_FLOORPLAN_OPTIONS = $(if $(CHECK_SETTINGS),--extra-settings $(CHECK_SETTINGS)) $(if $(PIN_ORDER_DEF),--pin-order $(PIN_ORDER_DEF)) \
+	$(if $(SAME_PINS_DEF),--same-pins $(SAME_PINS_DEF))
 
 check-floorplan: $(BUILD)/detail.def
 	$(PYTHON) flow/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/detail.def \
@@ -152,8 +156,9 @@ model-check:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, so that a run shows all misses. The floorplan check on the altered copy
-# passes here only when it fails on the memory that was turned. The compact derivative builds inside the run's folder.
-CI_STEPS = model-check signoff-sources g900-bench fix-bench-late detail eq early check-floorplan compact-ci
+# passes here only when it fails on the memory that was turned. The compact derivative builds inside the run's folder;
+# the dense derivative builds in its own, whose sources the sign-off's bench names.
+CI_STEPS = model-check signoff-sources g900-bench fix-bench-late detail eq early check-floorplan compact-ci dense-ci
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
@@ -184,3 +189,4 @@ include eco/fix.mk
 include eco/eco.mk
 include flow/grade.mk
 include flow/compact.mk
+include flow/dense.mk

@@ -728,3 +728,103 @@ placement: 43 clusters (30 by bin, 10 over the risk units and 3 for reach), 774 
 some registers over the memories, so a center that must move goes only to a register outside every memory and
 its halo; without that rule two clusters for reach went over the second colour bank, and legalization put
 their cells up to 25 um away (run record "Compact derivative").
+
+Dense derivative
+----------------
+
+The dense derivative is the fixed base with open-object capacity C = 192, implemented again from synthesis
+with clk_core at 1.25 ns as a drop-in for the compact derivative: the compact derivative's die, core and pins
+exactly (positions, layers and sizes). It serves sorters of small products (nuts, grains, pellets), where one
+profile holds many more objects than the 128 labels of the base. The function is the fixed base's with
+C = 192: labels 1 to 192 are handed out, the 193rd object open at once overflows as "Belt threshold and
+labeling" says, and at most 191 merges happen in one profile, so the 256-pair merge queue still never fills.
+The idle window's steps 1 to 3 take at most 4 (C - 1) + 2 x 256 + 8 = 1,284 cycles and step 4 at most
+7 C = 1,344 cycles, well inside the 14,300 cycles of a full-rate idle window. Everything else is the compact
+derivative's: the 21 macros at full size, the ports, L = 22 constant, 16,384 cycles a profile (48,828
+profiles/s), the clocks, modes, uncertainties, derates and port budgets, the SLVT cap of 32%, the drop limit
+of 3% and the die limit of 54,530 um2, which the compact derivative's outline of 54,527 um2 meets.
+
+Open objects
+~~~~~~~~~~~~
+
+The testbench measures the capacity from the ports. Each record's beat 0 gives an object's first and last
+profile (ymin, ymax). For each profile n the bench counts the records whose span from ymin to ymax contains n,
+comparing only records taken between the same two core resets, because the profile number starts again at 0
+after a core reset. It prints the largest count of a run as ``FIGURE open_objects N`` (0 without records).
+Objects that are still open when a run ends, or that a core reset drops, have sent no record and are not
+counted, and two pieces of one object count once, as the merged object they became. The figure is therefore
+a lower bound of the labels held at once. The records that share a profile with a point window can never
+outnumber the distinct nonzero labels on ``pt_label`` in that profile, and the bench counts an error where
+they do.
+
+The dense derivative's cases are written by the model at C = 192. The capacity case starts 250 objects in
+profile 0. The first 192 get labels 1 to 192, and the points of the other 58 find no free label, leave with
+label 0 and count in ``LABEL_OVERFLOW`` (232 points over profiles 0 and 1). The 192 objects
+close together at the next empty profile, so that 192 records share profiles 0 and 1 and the run must print
+192. Its widening section then keeps all 192 labels in use in every profile, and one of its bridges merges
+label 192 away. The merges case adds a profile of 192 single-column teeth over a bar, which makes 191
+merges in one profile, the most that C = 192 allows.
+
+What capacity 192 adds
+~~~~~~~~~~~~~~~~~~~~~~
+
+Trial synthesis of the dense sources at 1.25 ns gives 77,800 cells (17,647 registers) and 11,091.7 um2 of
+standard cells, against 63,219 cells (15,087 registers) and 9,271.1 um2 for the compact derivative. Cells
+are charged to the unit of the first named register that they drive:
+
+.. table:: Synthesized cells by unit at 1.25 ns
+
+   ============== ================= ================= =================== ==========================================
+   unit           cells (C = 128)   cells (C = 192)   registers added     what grows
+   ============== ================= ================= =================== ==========================================
+   labeling       15,947            22,487            768                 redirect map (8 bits a label), allocated,
+                                                                          seen, loser and closing flags, the lowest
+                                                                          free label's encoder and the four
+                                                                          translations of the decision
+   feature        29,532            37,428            1,792               reference column and profile and the
+                                                                          valid flag of each entry, the entry
+                                                                          select of the run and merge writes
+   record output  2,225             2,341             0                   the label's select on the close path
+   others         15,515            15,544            0                   nothing
+   ============== ================= ================= =================== ==========================================
+
+The area grows by 1,820.6 um2 (19.6%), all but 5 um2 of it in the labeling and feature units.
+
+Floorplan
+~~~~~~~~~
+
+The die, core, pins, grid, bumps and macro places are the compact derivative's, taken from its floorplan. No
+memory moves, because the capacity adds registers and logic beside the memories that they already serve: the
+label map and flags next to the label rows and merge queue at the corridor's east end, and the feature entry
+references next to the feature pipeline in the east region. The utilization at the floorplan follows from
+the dense netlist in that core, 73.12% against the compact derivative's 69.65%. It is a figure of this
+netlist, not a target: the floorplan and scan check holds it within half a point below and one point above
+73.12%, so that a netlist that grows or shrinks is seen. The same check compares every pin's layer and place,
+and the die, with the compact derivative's routed layout.
+
+At global placement the cells spread evenly at 60 to 63% of the free rows in every logic region, against 37
+to 56% in the compact derivative (``make dense-regions``, run record "Dense derivative"). Repair and the
+clock tree take the standard cells to about 81% of the rows (80.7% at the routing stage, 76.0% in the compact
+derivative). The fullest regions after routing are the feature pin channel and the north lane channels, the
+narrow channels that the compact derivative also fills most. Global routing uses 25.3% of the signal tracks,
+against 21.2% in the compact derivative, with M3 at 34.8% and M6 at 28.0% the busiest layers.
+
+Label loop
+~~~~~~~~~~
+
+The labeling unit's decision is one cycle with no stall. Its loop runs from the window registers P(c - 1),
+P(c), P(c + 1) and the decided label R, through the translation of each through the redirect map (a 192-way
+select of 8 bits), the choice among the four cases and the lowest free label, into the decided label, the
+redirect map, the allocated and seen flags and the run's new flag. At capacity 192 the translations are a
+third wider and the redirect map's update fans each window register out to 192 entries. The budget at SS is
+the 1,250 ps period less the 38 ps setup uncertainty and the register's setup time, with every delay derated
+by 5%. The first routed dense layout closes the decision with 303 ps to spare and the redirect
+update with 195 ps (``make dense-label-loop``), so the loop stays as written; the feature pipeline's stage 5
+products remain the tightest paths of the design, as in every earlier layout.
+
+Spares
+~~~~~~
+
+The spare clusters follow the base's stage, mix and reach rules, found by query on the dense placement. The
+first dense layout carries 43 clusters (30 by bin, 10 over the risk units and 3 for reach), 774 cells, with
+the farthest logic 32.9 um from a cluster at placement.

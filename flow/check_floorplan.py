@@ -298,7 +298,7 @@ def check_spares(placed, settings, clusters, spares, used, pins_of, chained, dri
         print(f"spares used in {cluster} ({clusters[cluster][2]}): {' '.join(sorted(by_cluster[cluster]))}")
 
 
-def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None, reference=None):
+def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None, reference=None, same_pins=None):
     dbu = placed["dbu"]
     margin = float(settings["core_margin"]) * dbu
     halo = float(settings["macro_halo"]) * dbu
@@ -410,6 +410,23 @@ def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None, r
                            f"pins of the {side} edge are out of the reference order"
                            + next((f" from {unescape(a)} (reference {unescape(b)})" for a, b in zip(found, expected)
                                    if a != b), f" ({len(found)} found, {len(expected)} expected)"))
+
+    # SAME PINS
+    # A drop-in derivative keeps the die, and every pin's layer and place, of the layout that it replaces.
+    if same_pins is not None:
+        scale = dbu / same_pins["dbu"]
+        checker.expect([value * scale for value in same_pins["die"]] == die,
+                       f"die {[value / dbu for value in die]} differs from the reference's "
+                       f"{[value / same_pins['dbu'] for value in same_pins['die']]}")
+        checker.expect(set(placed["pins"]) == set(same_pins["pins"]),
+                       f"{len(set(placed['pins']) ^ set(same_pins['pins']))} pins are not in both layouts")
+        for name in sorted(set(placed["pins"]) & set(same_pins["pins"])):
+            layer, x, y = placed["pins"][name]
+            reference_layer, reference_x, reference_y = same_pins["pins"][name]
+            checker.expect(layer == reference_layer and x is not None and reference_x is not None
+                           and abs(x - reference_x * scale) < 0.5 and abs(y - reference_y * scale) < 0.5,
+                           f"pin {unescape(name)} is on {layer} at {x}, {y}, the reference has it on {reference_layer} "
+                           f"at {reference_x}, {reference_y}")
 
     # LAYERS
     low, high = settings["signal_layers"].split("-")
@@ -528,7 +545,9 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with taps")
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched design")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--extra-settings", help="settings of a derivative, read after the flow's")
+    parser.add_argument("--extra-settings", nargs="+", default=[],
+                        help="settings of a derivative, read after the flow's in the order given")
+    parser.add_argument("--same-pins", help="routed DEF whose die and pins (layer and place) must be kept exactly")
     parser.add_argument("--pin-order", help="floorplan DEF whose order of pins along each edge must be kept")
     parser.add_argument("--spares", help="cluster list that the spare cell stage wrote")
     parser.add_argument("--corrupt", action="store_true", help="check an altered copy that must fail")
@@ -538,19 +557,20 @@ def main():
     sizes, outputs = read_lefs(platform)
     settings = read_settings(arguments.settings)
     settings["__path__"] = arguments.settings
-    if arguments.extra_settings:
-        settings.update(read_settings(arguments.extra_settings))
-        if read_risks(arguments.extra_settings):
-            settings["__path__"] = arguments.extra_settings
+    for extra in arguments.extra_settings:
+        settings.update(read_settings(extra))
+        if read_risks(extra):
+            settings["__path__"] = extra
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
     reference = read_def(arguments.pin_order) if arguments.pin_order else None
+    same_pins = read_def(arguments.same_pins) if arguments.same_pins else None
     if arguments.corrupt:
         corrupt(placed, floorplan, sizes)
 
     checker = Checker()
     clusters = read_clusters(arguments.spares) if arguments.spares else None
-    check(floorplan, placed, settings, sizes, outputs, checker, clusters, reference)
+    check(floorplan, placed, settings, sizes, outputs, checker, clusters, reference, same_pins)
     shown = checker.failures[:40] + [failure for failure in checker.failures[40:]
                                      if failure.startswith(("cluster ", "pin", "utilization"))]
     for failure in shown:

@@ -47,6 +47,24 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
 
+# OUTLINE OF A DROP-IN DERIVATIVE
+# A derivative that takes another's place in the SoC sets outline_def to that one's floorplan, and takes its die, and
+# so its core and macro places, from there, whatever area its own netlist needs; its utilization at the floorplan is
+# then a figure of its netlist, not a setting.
+if {[info exists outline_def]} {
+    if {$outline_def eq ""} { error "OUTLINE the settings name no floorplan to take the outline from" }
+    set file [open $outline_def]
+    set outline_text [read $file]
+    close $file
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $outline_text -> outline_units] ||
+        ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $outline_text -> outline_x outline_y]} {
+        error "OUTLINE $outline_def gives no units or die area"
+    }
+    set core_width [expr {round(1000.0 * $outline_x / $outline_units) / 1000.0 - 2 * $core_margin}]
+    set core_height [expr {round(1000.0 * $outline_y / $outline_units) / 1000.0 - 2 * $core_margin}]
+    puts [format "OUTLINE taken from %s: core %.3f x %.3f um" $outline_def $core_width $core_height]
+}
+
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -209,73 +227,114 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Each edge keeps the base's pins in the base's order, read from the base's floorplan: the west edge from south to
-# north, the east edge the same way, the south edge from west to east. They are spread evenly over the free stretch
-# of their edge in the derivative, on the base's layer and with the base's size, each centre on a track of its layer.
-set order_def $::env(OMU_PIN_ORDER_DEF)
-if {$order_def eq ""} { error "PINS no base floorplan names the order of the pins" }
-set file [open $order_def]
-set order_text [read $file]
-close $file
-if {![regexp {UNITS DISTANCE MICRONS (\d+)} $order_text -> order_units] ||
-    ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $order_text -> order_x order_y]} {
-    error "PINS $order_def gives no units or die area"
-}
-set section [string range $order_text [string first "\nPINS " $order_text] [string first "\nEND PINS" $order_text]]
-set edges [dict create west {} east {} south {}]
-foreach chunk [split [string map [list " ;\n" \x01] $section] \x01] {
-    if {![regexp {^\s*-\s+(\S+)\s} [string trimleft $chunk "PINS 0123456789;\n"] -> name]} continue
-    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $chunk -> layer x1 y1 x2 y2] ||
-        ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $chunk -> px py orient]} {
-        error "PINS cannot read the pin $name of $order_def"
-    }
-    set name [string map {\\ {}} $name]
-    # Every pin of the base is placed unturned, so its box gives its size in x and y on the die.
-    if {$orient ne "N"} { error "PINS $name of $order_def is turned ($orient)" }
-    set size_x [expr {abs($x2 - $x1) / double($order_units)}]
-    set size_y [expr {abs($y2 - $y1) / double($order_units)}]
-    # The placed point of a pin lies within a micron of its edge.
-    if {$px < $order_units} {
-        dict lappend edges west [list $py $name $layer]
-    } elseif {$px > $order_x - $order_units} {
-        dict lappend edges east [list $py $name $layer]
-    } elseif {$py < $order_units} {
-        dict lappend edges south [list $px $name $layer]
-    } else {
-        error "PINS $name of $order_def lies on no west, east or south edge"
-    }
-    set pin_sizes($name) [list $size_x $size_y]
-}
-set pin_count 0
-foreach {edge low high} [list west $gap_low $gap_high east $east_low $east_high south $south_low $south_high] {
-    set pins [lsort -integer -index 0 [dict get $edges $edge]]
-    set count [llength $pins]
-    set low [expr {$core_margin + $low + $pin_corner_avoidance}]
-    set high [expr {$core_margin + $high - $pin_corner_avoidance}]
-    set step [expr {($high - $low) / $count}]
-    # West and east pins lie on M4, whose tracks run 0.048 um apart from 0.012 um; south pins on M5, the same.
-    set pitch 0.048
-    set offset 0.012
-    if {$step < 4 * $pitch} { error [format "PINS %d %s pins in %.2f um" $count $edge [expr {$high - $low}]] }
-    puts [format "PINS %s edge %d pins from %.3f to %.3f um, %.3f um apart" $edge $count $low $high $step]
-    set index 0
-    foreach pin $pins {
-        lassign $pin position name layer
-        set along [expr {$low + ($index + 0.5) * $step}]
-        set along [expr {$offset + $pitch * round(($along - $offset) / $pitch)}]
-        lassign $pin_sizes($name) size_x size_y
-        switch $edge {
-            west  { set location [list [expr {$size_x / 2}] $along] }
-            east  { set location [list [expr {$die_width - $size_x / 2}] $along] }
-            south { set location [list $along [expr {$size_y / 2}]] }
+# A drop-in derivative puts every pin where the derivative it replaces has it: same edge, layer, place and size. Each
+# pin of that floorplan is read from its DEF and placed by its centre, and every pin is then compared with it to the
+# database unit.
+if {[info exists outline_def]} {
+    set section [string range $outline_text [string first "\nPINS " $outline_text] [string first "\nEND PINS" $outline_text]]
+    set reference_pins [dict create]
+    foreach chunk [split [string map [list " ;\n" \x01] $section] \x01] {
+        if {![regexp {^\s*-\s+(\S+)\s} [string trimleft $chunk "PINS 0123456789;\n"] -> name]} continue
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $chunk -> layer x1 y1 x2 y2] ||
+            ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $chunk -> px py orient]} {
+            error "PINS cannot read the pin $name of $outline_def"
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $size_x $size_y]
-        incr index
-        incr pin_count
+        set name [string map {\\ {}} $name]
+        # Every pin of the compact derivative is placed unturned, so its box gives its place on the die.
+        if {$orient ne "N"} { error "PINS $name of $outline_def is turned ($orient)" }
+        dict set reference_pins $name [list $layer [expr {$px + $x1}] [expr {$py + $y1}] [expr {$px + $x2}] [expr {$py + $y2}]]
     }
-}
-if {$pin_count != [llength [$block getBTerms]]} {
-    error "PINS $pin_count pins placed for [llength [$block getBTerms]] ports"
+    set units [expr {double($outline_units)}]
+    dict for {name box} $reference_pins {
+        lassign $box layer x1 y1 x2 y2
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2 / $units}] [expr {($y1 + $y2) / 2 / $units}]] \
+            -pin_size [list [expr {($x2 - $x1) / $units}] [expr {($y2 - $y1) / $units}]]
+    }
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![dict exists $reference_pins $name]} { error "PINS $name is not a pin of $outline_def" }
+        set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set found [list [[$shape getTechLayer] getName] \
+            {*}[lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {expr {round($value * $units / $dbu)}}]]
+        if {$found ne [dict get $reference_pins $name]} {
+            puts "PINS $name at $found, reference at [dict get $reference_pins $name]"
+            incr moved
+        }
+    }
+    if {$moved || [dict size $reference_pins] != [llength [$block getBTerms]]} {
+        error "PINS $moved pins differ from the reference's, [dict size $reference_pins] reference pins for [llength [$block getBTerms]] ports"
+    }
+    puts "PINS [dict size $reference_pins] pins placed as in $outline_def"
+} else {
+    # Each edge keeps the base's pins in the base's order, read from the base's floorplan: the west edge from south to
+    # north, the east edge the same way, the south edge from west to east. They are spread evenly over the free stretch
+    # of their edge in the derivative, on the base's layer and with the base's size, each centre on a track of its layer.
+    set order_def $::env(OMU_PIN_ORDER_DEF)
+    if {$order_def eq ""} { error "PINS no base floorplan names the order of the pins" }
+    set file [open $order_def]
+    set order_text [read $file]
+    close $file
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $order_text -> order_units] ||
+        ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $order_text -> order_x order_y]} {
+        error "PINS $order_def gives no units or die area"
+    }
+    set section [string range $order_text [string first "\nPINS " $order_text] [string first "\nEND PINS" $order_text]]
+    set edges [dict create west {} east {} south {}]
+    foreach chunk [split [string map [list " ;\n" \x01] $section] \x01] {
+        if {![regexp {^\s*-\s+(\S+)\s} [string trimleft $chunk "PINS 0123456789;\n"] -> name]} continue
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $chunk -> layer x1 y1 x2 y2] ||
+            ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $chunk -> px py orient]} {
+            error "PINS cannot read the pin $name of $order_def"
+        }
+        set name [string map {\\ {}} $name]
+        # Every pin of the base is placed unturned, so its box gives its size in x and y on the die.
+        if {$orient ne "N"} { error "PINS $name of $order_def is turned ($orient)" }
+        set size_x [expr {abs($x2 - $x1) / double($order_units)}]
+        set size_y [expr {abs($y2 - $y1) / double($order_units)}]
+        # The placed point of a pin lies within a micron of its edge.
+        if {$px < $order_units} {
+            dict lappend edges west [list $py $name $layer]
+        } elseif {$px > $order_x - $order_units} {
+            dict lappend edges east [list $py $name $layer]
+        } elseif {$py < $order_units} {
+            dict lappend edges south [list $px $name $layer]
+        } else {
+            error "PINS $name of $order_def lies on no west, east or south edge"
+        }
+        set pin_sizes($name) [list $size_x $size_y]
+    }
+    set pin_count 0
+    foreach {edge low high} [list west $gap_low $gap_high east $east_low $east_high south $south_low $south_high] {
+        set pins [lsort -integer -index 0 [dict get $edges $edge]]
+        set count [llength $pins]
+        set low [expr {$core_margin + $low + $pin_corner_avoidance}]
+        set high [expr {$core_margin + $high - $pin_corner_avoidance}]
+        set step [expr {($high - $low) / $count}]
+        # West and east pins lie on M4, whose tracks run 0.048 um apart from 0.012 um; south pins on M5, the same.
+        set pitch 0.048
+        set offset 0.012
+        if {$step < 4 * $pitch} { error [format "PINS %d %s pins in %.2f um" $count $edge [expr {$high - $low}]] }
+        puts [format "PINS %s edge %d pins from %.3f to %.3f um, %.3f um apart" $edge $count $low $high $step]
+        set index 0
+        foreach pin $pins {
+            lassign $pin position name layer
+            set along [expr {$low + ($index + 0.5) * $step}]
+            set along [expr {$offset + $pitch * round(($along - $offset) / $pitch)}]
+            lassign $pin_sizes($name) size_x size_y
+            switch $edge {
+                west  { set location [list [expr {$size_x / 2}] $along] }
+                east  { set location [list [expr {$die_width - $size_x / 2}] $along] }
+                south { set location [list $along [expr {$size_y / 2}]] }
+            }
+            place_pin -pin_name $name -layer $layer -location $location -pin_size [list $size_x $size_y]
+            incr index
+            incr pin_count
+        }
+    }
+    if {$pin_count != [llength [$block getBTerms]]} {
+        error "PINS $pin_count pins placed for [llength [$block getBTerms]] ports"
+    }
 }
 
 # CHECKS AND OUTPUT

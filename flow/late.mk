@@ -5,7 +5,7 @@ LATE ?= build/late
 FIX ?= build/fix
 PLACED ?= $(BUILD)/detail
 SYNTH_NETLIST ?= $(BUILD)/synth/omu.v
-LATE_COMMON = flow/late_setup.tcl flow/settings.tcl flow/checks.tcl $(FUNC_SDC) $(GRADE_SETTINGS)
+LATE_COMMON = flow/late_setup.tcl flow/settings.tcl flow/checks.tcl $(FUNC_SDC) $(SETTINGS_SOURCES)
 
 .PHONY: cts route finish late-checks base-eq signoff-base signoff routed-picture spares-picture
 
@@ -68,14 +68,15 @@ signoff-base: $(LATE)/final.def
 
 # Everything from a clean checkout: the base from synthesis to GDS and its sign-off, the metal-only fix on it with
 # its proof and sign-off, then the 800 MHz round on the fixed base with its proof, change count and sign-off, then
-# the 900 MHz grade and the compact derivative, each from synthesis with its checks, proof and sign-off. Make stops
-# at the first step that fails.
+# the 900 MHz grade and the compact and dense derivatives, each from synthesis with its checks, proof and sign-off.
+# Make stops at the first step that fails.
 signoff: signoff-base
 	$(MAKE) fix-signoff
 	$(MAKE) eco-signoff
 	$(MAKE) signoff-900
 	$(MAKE) signoff-compact
-	@echo "SIGNOFF CHAIN PASS base, fix, 800 MHz round, 900 MHz grade and compact derivative"
+	$(MAKE) signoff-dense
+	@echo "SIGNOFF CHAIN PASS base, fix, 800 MHz round, 900 MHz grade, compact derivative and dense derivative"
 
 # PICTURE
 # doc/omu_routed.png is this picture of the fixed base, cut down to 900 pixels and 64 colours.

@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # The databases that are handed over, the base with the metal-only fix at 770 MHz, the 800 MHz round on it and
-# the 900 MHz grade and the compact derivative each get a folder of views. The views are taken from the databases as
-# they stand and never rebuild them, so build them first (make fix, make eco, make g900-finish, make compact-finish).
+# the 900 MHz grade and the compact and dense derivatives each get a folder of views. The views are taken from the
+# databases as they stand and never rebuild them, so build them first (make fix, make eco, make g900-finish, make
+# compact-finish, make dense-finish).
 FIX ?= build/fix
 VIEWS ?= $(FIX)/views
 VIEW_CORNERS = SS TT FF
@@ -16,8 +17,10 @@ G900 ?= build/g900
 G900_VIEWS ?= $(G900)/views
 COMPACT ?= build/compact
 COMPACT_VIEWS ?= $(COMPACT)/views
+DENSE ?= build/dense
+DENSE_VIEWS ?= $(DENSE)/views
 
-.PHONY: views views-fix views-eco views-900 views-compact views-check-bad
+.PHONY: views views-fix views-eco views-900 views-compact views-dense views-check-bad
 
 # Arguments: views folder, database, name of files and libraries, corner, constraints, view, log.
 define view_session
@@ -61,6 +64,7 @@ $(eval $(call database_views,$(VIEWS),$(FIX)/round/final,omu,constraints/func.sd
 $(eval $(call database_views,$(ECO_VIEWS),$$(ECO_FINAL),omu_eco,$(ECO)/func.sdc))
 $(eval $(call database_views,$(G900_VIEWS),$(G900)/late/final,omu_900,$(G900)/func.sdc))
 $(eval $(call database_views,$(COMPACT_VIEWS),$(COMPACT)/late/final,omu_compact,$(COMPACT)/func.sdc))
+$(eval $(call database_views,$(DENSE_VIEWS),$(DENSE)/late/final,omu_dense,$(DENSE)/func.sdc))
 
 # The Liberty views of one database are checked together, slowest corner first, so that the clock-to-output can
 # be compared between corners. Each view must allow the clock periods of its database.
@@ -80,7 +84,11 @@ views-compact: $(omu_compact_views)
 	$(PYTHON) flow/check_views.py --name omu_compact --port $(VIEW_PORT) --period clk_core=1250.0 --period pclk=10000 $(omu_compact_libraries)
 	ls -l $(COMPACT_VIEWS)
 
-views: views-fix views-eco views-900 views-compact
+views-dense: $(omu_dense_views)
+	$(PYTHON) flow/check_views.py --name omu_dense --port $(VIEW_PORT) --period clk_core=1250.0 --period pclk=10000 $(omu_dense_libraries)
+	ls -l $(DENSE_VIEWS)
+
+views: views-fix views-eco views-900 views-compact views-dense
 
 # Must fail: the 770 MHz database's check with the slow view given again in place of the fast one, as a fast view that took
 # the slow corner's clock-to-output would look, and its views judged against the 900 MHz grade's period.

@@ -509,6 +509,7 @@ class Scenario:
     seed: int = 1
     contract: str = RESET_CONTRACT
     reset_sweep: int = 0           # fall phases of the shortest core reset, swept after the run
+    capacity: int = OBJECT_CAPACITY  # labels 1 to capacity are handed out
 
 
 class ScheduleError(Exception):
@@ -605,7 +606,7 @@ def simulate(scenario):
         for before, after in zip(resets, resets[1:]):
             if after[0] - before[0] - before[1] < RESET_GAP_MIN:
                 raise ScheduleError(f'core reset at {after[0]} follows the one before by less than six pclk cycles')
-    labeler = Labeler()
+    labeler = Labeler(scenario.capacity)
     snapshots = {}
     quiet = {name: [] for name in ('frame', 'late', 'overflow', 'objects', 'profile')}
     calib_busy = []   # (first, last) cycles of every calibration read window

@@ -1,0 +1,224 @@
+include = "signoff/omu_dense.limits.toml"
+design = "designs/omu_dense.json"
+patience = 2
+
+[files]
+synth = "build/dense/late/synth.v"
+def = "build/dense/late/final.def"
+gds = "build/dense/late/final.gds"
+
+# OUTLINE AND PINS
+# The dense derivative takes the compact derivative's place in the SoC: same ports, die, core and pins.
+[frozen]
+start = "build/compact/late/final.def"
+keep = ["ports", "pins", "outline"]
+reason = "the dense derivative replaces the compact derivative in the SoC with the same ports, pins and outline"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["build/dense/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer (omu_reset_sync) that drives every reset of its domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "presetn"]
+modes = ["shift"]
+reason = "the reset synchronizers stay off the scan chains and have no bypass, so shift mode sees the same two-flop chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request$*", "u_apb.core.acknowledge$*", "u_apb.core.busy$*", "u_apb.core.offline$*", "u_apb.core_state_sync.stage2[0]*"]
+reason = "four-phase request and acknowledge levels, the core's busy and in-reset levels, and the in-reset level as pclk sees it on its way back, each through omu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_address*", "u_apb.hold_write$*", "u_apb.hold_wdata*", "u_apb.core.response_data*"]
+reason = "address, write flag and data are held while the request is up, and read data while the acknowledge is up; the synchronized request and acknowledge enable their capture"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so the two lowest bits are ignored"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# EXTRA BENCH
+# These checks bind to the clock-gate cells and the merge queue macro. The design's own bench may not
+# reach inside the design, so they run as a bench of their own, which a release does not count.
+[[extra_bench]]
+top = "omu_tb"
+files = [
+  "build/dense/tb/omu_tb.sv",
+  "build/dense/tb/omu_tb_apb.sv",
+  "build/dense/tb/omu_tb_points.sv",
+  "build/dense/tb/omu_tb_records.sv",
+  "build/dense/tb/omu_tb_stimulus.sv",
+  "build/dense/tb/omu_tb_checks.sv",
+  "tb/macros/fakeram7_2048x39.sv",
+  "tb/macros/fakeram7_256x256.sv",
+  "tb/macros/fakeram_256x64.sv",
+  "tb/macros/fakeregfile_64x64.sv",
+]
+plusargs = ["+test=merges"]
+
+# BUMPS (written by flow/bumps.py from the power grid; do not edit by hand)
+[power.sources]
+VDD = [
+  ["M9", 39.660, 19.160],
+  ["M9", 39.660, 27.160],
+  ["M9", 39.660, 35.160],
+  ["M9", 39.660, 69.160],
+  ["M9", 39.660, 77.160],
+  ["M9", 39.660, 85.160],
+  ["M9", 39.660, 119.160],
+  ["M9", 39.660, 127.160],
+  ["M9", 39.660, 135.160],
+  ["M9", 39.660, 169.160],
+  ["M9", 39.660, 177.160],
+  ["M9", 39.660, 185.160],
+  ["M9", 89.660, 19.160],
+  ["M9", 89.660, 27.160],
+  ["M9", 89.660, 35.160],
+  ["M9", 89.660, 69.160],
+  ["M9", 89.660, 77.160],
+  ["M9", 89.660, 85.160],
+  ["M9", 89.660, 119.160],
+  ["M9", 89.660, 127.160],
+  ["M9", 89.660, 135.160],
+  ["M9", 89.660, 169.160],
+  ["M9", 89.660, 177.160],
+  ["M9", 89.660, 185.160],
+  ["M9", 139.660, 19.160],
+  ["M9", 139.660, 27.160],
+  ["M9", 139.660, 35.160],
+  ["M9", 139.660, 69.160],
+  ["M9", 139.660, 77.160],
+  ["M9", 139.660, 85.160],
+  ["M9", 139.660, 119.160],
+  ["M9", 139.660, 127.160],
+  ["M9", 139.660, 135.160],
+  ["M9", 139.660, 169.160],
+  ["M9", 139.660, 177.160],
+  ["M9", 139.660, 185.160],
+  ["M9", 189.660, 19.160],
+  ["M9", 189.660, 27.160],
+  ["M9", 189.660, 35.160],
+  ["M9", 189.660, 69.160],
+  ["M9", 189.660, 77.160],
+  ["M9", 189.660, 85.160],
+  ["M9", 189.660, 119.160],
+  ["M9", 189.660, 127.160],
+  ["M9", 189.660, 135.160],
+  ["M9", 189.660, 169.160],
+  ["M9", 189.660, 177.160],
+  ["M9", 189.660, 185.160],
+  ["M9", 239.660, 19.160],
+  ["M9", 239.660, 27.160],
+  ["M9", 239.660, 35.160],
+  ["M9", 239.660, 69.160],
+  ["M9", 239.660, 77.160],
+  ["M9", 239.660, 85.160],
+  ["M9", 239.660, 119.160],
+  ["M9", 239.660, 127.160],
+  ["M9", 239.660, 135.160],
+  ["M9", 239.660, 169.160],
+  ["M9", 239.660, 177.160],
+  ["M9", 239.660, 185.160],
+]
+VSS = [
+  ["M9", 14.660, 19.160],
+  ["M9", 14.660, 27.160],
+  ["M9", 14.660, 35.160],
+  ["M9", 14.660, 69.160],
+  ["M9", 14.660, 77.160],
+  ["M9", 14.660, 85.160],
+  ["M9", 14.660, 119.160],
+  ["M9", 14.660, 127.160],
+  ["M9", 14.660, 135.160],
+  ["M9", 14.660, 169.160],
+  ["M9", 14.660, 177.160],
+  ["M9", 14.660, 185.160],
+  ["M9", 64.660, 19.160],
+  ["M9", 64.660, 27.160],
+  ["M9", 64.660, 35.160],
+  ["M9", 64.660, 69.160],
+  ["M9", 64.660, 77.160],
+  ["M9", 64.660, 85.160],
+  ["M9", 64.660, 119.160],
+  ["M9", 64.660, 127.160],
+  ["M9", 64.660, 135.160],
+  ["M9", 64.660, 169.160],
+  ["M9", 64.660, 177.160],
+  ["M9", 64.660, 185.160],
+  ["M9", 114.660, 19.160],
+  ["M9", 114.660, 27.160],
+  ["M9", 114.660, 35.160],
+  ["M9", 114.660, 69.160],
+  ["M9", 114.660, 77.160],
+  ["M9", 114.660, 85.160],
+  ["M9", 114.660, 119.160],
+  ["M9", 114.660, 127.160],
+  ["M9", 114.660, 135.160],
+  ["M9", 114.660, 169.160],
+  ["M9", 114.660, 177.160],
+  ["M9", 114.660, 185.160],
+  ["M9", 164.660, 19.160],
+  ["M9", 164.660, 27.160],
+  ["M9", 164.660, 35.160],
+  ["M9", 164.660, 69.160],
+  ["M9", 164.660, 77.160],
+  ["M9", 164.660, 85.160],
+  ["M9", 164.660, 119.160],
+  ["M9", 164.660, 127.160],
+  ["M9", 164.660, 135.160],
+  ["M9", 164.660, 169.160],
+  ["M9", 164.660, 177.160],
+  ["M9", 164.660, 185.160],
+  ["M9", 214.660, 19.160],
+  ["M9", 214.660, 27.160],
+  ["M9", 214.660, 35.160],
+  ["M9", 214.660, 69.160],
+  ["M9", 214.660, 77.160],
+  ["M9", 214.660, 85.160],
+  ["M9", 214.660, 119.160],
+  ["M9", 214.660, 127.160],
+  ["M9", 214.660, 135.160],
+  ["M9", 214.660, 169.160],
+  ["M9", 214.660, 177.160],
+  ["M9", 214.660, 185.160],
+]
+# END OF BUMPS
