@@ -95,16 +95,20 @@ def read_def(path):
                 design["components"][name] = (master, status, x, y, orientation)
             elif section == "PINS":
                 name = record[0]
-                layer = x = y = direction = None
+                layer = x = y = direction = use = box = None
                 for position, item in enumerate(record):
                     if item == "DIRECTION":
                         direction = record[position + 1]
+                    if item == "USE":
+                        use = record[position + 1]
                     if item == "LAYER":
                         layer = record[position + 1]
+                        box = tuple(float(w) for w in record[position + 2:position + 10] if w not in "()")
                     if item in ("PLACED", "FIXED"):
                         x, y = float(record[position + 2]), float(record[position + 3])
                 design["pins"][name] = (layer, x, y)
                 design.setdefault("directions", {})[name] = direction
+                design.setdefault("pin_shapes", {})[name] = (box, use)
             else:
                 name = record[0]
                 members = []
@@ -142,8 +146,9 @@ class Checker:
 
 def corrupt(design, floorplan, sizes):
     """Turns one memory on its side, moves one west pin to the north edge, swaps the first two east pins and puts
-    the first south pin on another layer, takes one cell out of the first spare cluster, removes the last cluster
-    whole, and leaves standard cells out of the floorplan until its utilization has fallen by about 0.4 points,
+    the first south pin on another layer, widens the box of clk_core, turns rec_ready into an output, takes one cell
+    out of the first spare cluster, removes the last cluster whole, and leaves standard cells out of the floorplan
+    until its utilization has fallen by about 0.4 points,
     which a floor of half a point below the target catches and a band of one point either side does not."""
     spares = sorted(name for name in design["components"] if name.startswith("spare_"))
     if spares:
@@ -173,6 +178,12 @@ def corrupt(design, floorplan, sizes):
         name = south[0][1]
         layer, x, y = design["pins"][name]
         design["pins"][name] = ("M3" if layer != "M3" else "M5", x, y)
+    for name in design.get("pin_shapes", {}):
+        box, use = design["pin_shapes"][name]
+        if unescape(name) == "clk_core" and box:
+            design["pin_shapes"][name] = ((box[0] * 25, box[1], box[2] * 25, box[3]), use)
+        if unescape(name) == "rec_ready":
+            design["directions"][name] = "OUTPUT"
     die = floorplan["die"]
     die_area = (die[2] - die[0]) * (die[3] - die[1]) / floorplan["dbu"] ** 2
     cut = 0.0
@@ -316,9 +327,10 @@ def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None, r
     utilization = 100 * used / core_area
     if "utilization_below" in settings:
         floor = target - float(settings["utilization_below"])
-        checker.expect(floor <= utilization <= target + 1.0,
-                       f"utilization at the floorplan is {utilization:.2f}%, target {target:.0f}%, "
-                       f"at least {floor:.1f}% and at most 1 point over")
+        above = float(settings.get("utilization_above", 1.0))
+        checker.expect(floor <= utilization <= target + above,
+                       f"utilization at the floorplan is {utilization:.2f}%, target {target:.2f}%, "
+                       f"at least {floor:.2f}% and at most {above:g} point over")
     else:
         checker.expect(abs(utilization - target) <= 1.0,
                        f"utilization at the floorplan is {utilization:.2f}%, target {target:.0f}% within 1 point")
@@ -427,6 +439,18 @@ def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None, r
                            and abs(x - reference_x * scale) < 0.5 and abs(y - reference_y * scale) < 0.5,
                            f"pin {unescape(name)} is on {layer} at {x}, {y}, the reference has it on {reference_layer} "
                            f"at {reference_x}, {reference_y}")
+            box, use = placed["pin_shapes"][name]
+            reference_box, reference_use = same_pins["pin_shapes"][name]
+            checker.expect(box is not None and reference_box is not None
+                           and all(abs(a - b * scale) < 0.5 for a, b in zip(box, reference_box)),
+                           f"pin {unescape(name)} has the shape {box}, the reference {reference_box}")
+            checker.expect((placed["directions"][name], use) == (same_pins["directions"][name], reference_use),
+                           f"pin {unescape(name)} is {placed['directions'][name]} {use}, the reference "
+                           f"{same_pins['directions'][name]} {reference_use}")
+        rows = sorted((x, y, count, step) for x, y, count, step in placed["rows"])
+        reference_rows = sorted((x * scale, y * scale, count, step * scale) for x, y, count, step in same_pins["rows"])
+        checker.expect(rows == reference_rows, f"{len(rows)} rows differ from the reference's {len(reference_rows)} "
+                       f"(core outline)")
 
     # LAYERS
     low, high = settings["signal_layers"].split("-")

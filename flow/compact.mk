@@ -16,7 +16,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT)/flow LATE=$(COMPACT
 
 .PHONY: compact-sources compact-synth compact-floorplan compact-place compact-detail compact-finish compact-checks compact-maps \
 	compact-check-floorplan compact-check-floorplan-bad compact-eq compact-signoff compact-try compact-bench \
-	compact-picture compact-ci signoff-compact
+	compact-picture compact-ci compact-outline compact-outline-bad signoff-compact
 
 # SOURCES
 $(COMPACT)/sources.key: $(FROZEN_RTL) $(COMPACT_RTL_PATCHES) FORCE
@@ -69,7 +69,7 @@ compact-check-floorplan-bad: compact-detail
 	! $(COMPACT_MAKE) $(COMPACT_CHECK) check-floorplan-bad > $(COMPACT)/check-floorplan-bad.log 2>&1
 	grep -E '^FAIL (utilization|.* has orientation E|pins of the east edge|pin .* is on|cluster .* lacks)' \
 		$(COMPACT)/check-floorplan-bad.log
-	grep -q '^FAIL utilization at the floorplan is .*, at least 69.5%' $(COMPACT)/check-floorplan-bad.log
+	grep -q '^FAIL utilization at the floorplan is .*, at least 69.50%' $(COMPACT)/check-floorplan-bad.log
 	grep -q '^FAIL pins of the east edge are out of the reference order' $(COMPACT)/check-floorplan-bad.log
 	grep -q '^FAIL pin .* is on M3, the reference floorplan has it on M5' $(COMPACT)/check-floorplan-bad.log
 	grep -q 'has orientation E' $(COMPACT)/check-floorplan-bad.log
@@ -88,9 +88,20 @@ compact-skew-bad: compact-finish flow/crossing_skew.tcl
 	grep -E '^SKEW (slow|fast) .*skew' $(COMPACT)/late/skew_bad.log
 	grep -q 'SKEW the two crossings differ' $(COMPACT)/late/skew_bad.log
 
+# The die, rows and pins of the released derivative, whose place in the SoC the dense derivative takes, are held
+# by their digest in flow/compact_outline.sha256, which flow/outline_digest.py wrote from the layout of release 1.3.
+compact-outline: compact-finish flow/outline_digest.py
+	$(PYTHON) flow/outline_digest.py $(COMPACT)/late/final.def --expect flow/compact_outline.sha256
+
+# Must fail: the base's floorplan.
+compact-outline-bad: $(BUILD)/floorplan.def flow/outline_digest.py
+	! $(PYTHON) flow/outline_digest.py $(BUILD)/floorplan.def --expect flow/compact_outline.sha256
+
 compact-checks: compact-finish
 	status=0; \
 	$(COMPACT_MAKE) $(COMPACT_CHECK) late-checks || status=1; \
+	$(MAKE) compact-outline || status=1; \
+	$(MAKE) compact-outline-bad || status=1; \
 	$(MAKE) compact-skew || status=1; \
 	$(MAKE) compact-skew-bad || status=1; \
 	exit $$status

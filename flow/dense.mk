@@ -19,7 +19,7 @@ DENSE_MAKE = $(MAKE) --no-print-directory BUILD=$(DENSE)/flow LATE=$(DENSE)/late
 
 .PHONY: dense-cases dense-sources dense-synth dense-floorplan dense-place dense-detail dense-finish dense-checks dense-maps \
 	dense-check-floorplan dense-check-floorplan-bad dense-eq dense-signoff dense-try dense-bench dense-picture \
-	dense-ci dense-skew dense-skew-bad dense-groups dense-label-loop dense-regions signoff-dense
+	dense-ci dense-skew dense-skew-bad dense-groups dense-label-loop dense-label-loop-bad dense-regions signoff-dense
 
 # SOURCES
 # The RTL and the bench are copies with their patches applied; the bench reads the cases that the model writes at
@@ -33,6 +33,10 @@ $(DENSE)/rtl/omu.sv: $(DENSE)/sources.key
 	cp -r tb/. $(DENSE)/tb/
 	for patch in $(DENSE_RTL_PATCHES) $(DENSE_BENCH_PATCHES); do patch -s -d $(DENSE) -p1 < $$patch || exit 1; done
 	grep -q 'parameter int OBJECT_CAPACITY = 192' $@
+	for file in omu_tb omu_tb_apb omu_tb_points omu_tb_records omu_tb_stimulus; do \
+		grep -q '"tests/cases/dense/"' $(DENSE)/tb/$$file.sv || { echo "$$file reads no dense case"; exit 1; }; \
+	done
+	grep -q 'FIGURE open_objects' $(DENSE)/tb/omu_tb.sv
 	touch $@
 
 # The model writes the dense bench's cases at capacity 192 into tests/cases/dense. They are written again into the
@@ -82,18 +86,20 @@ dense-groups: dense-sources
 # handshake crossings on the routed layout against half the period.
 DENSE_CHECK = CHECK_SETTINGS="$(DENSE_SETTINGS_SOURCES)" SAME_PINS_DEF=$(COMPACT)/late/final.def
 
-dense-check-floorplan: dense-detail $(COMPACT)/late/final.def
+dense-check-floorplan: dense-detail compact-finish
 	$(DENSE_MAKE) $(DENSE_CHECK) check-floorplan
 
 # Must fail on the utilization, the memory turned on its side, the pins out of order and off the compact
 # derivative's places, the pin on another layer and the two spare clusters.
-dense-check-floorplan-bad: dense-detail $(COMPACT)/late/final.def
+dense-check-floorplan-bad: dense-detail compact-finish
 	! $(DENSE_MAKE) $(DENSE_CHECK) check-floorplan-bad > $(DENSE)/check-floorplan-bad.log 2>&1
 	grep -E '^FAIL (utilization|.* has orientation E|pins of the east edge|pin .* is on|cluster .* lacks)' \
 		$(DENSE)/check-floorplan-bad.log
 	grep -q '^FAIL utilization at the floorplan is ' $(DENSE)/check-floorplan-bad.log
 	grep -q '^FAIL pins of the east edge are out of the reference order' $(DENSE)/check-floorplan-bad.log
 	grep -q '^FAIL pin .* the reference has it on' $(DENSE)/check-floorplan-bad.log
+	grep -q '^FAIL pin clk_core has the shape' $(DENSE)/check-floorplan-bad.log
+	grep -q '^FAIL pin rec_ready is OUTPUT' $(DENSE)/check-floorplan-bad.log
 	grep -q 'has orientation E' $(DENSE)/check-floorplan-bad.log
 	test $$(grep -c '^FAIL cluster .* lacks' $(DENSE)/check-floorplan-bad.log) -eq 2
 
@@ -110,9 +116,12 @@ dense-skew-bad: dense-finish flow/crossing_skew.tcl
 	grep -E '^SKEW (slow|fast) .*skew' $(DENSE)/late/skew_bad.log
 	grep -q 'SKEW the two crossings differ' $(DENSE)/late/skew_bad.log
 
-dense-checks: dense-finish $(COMPACT)/late/final.def
+dense-checks: dense-finish compact-finish
 	status=0; \
 	$(DENSE_MAKE) $(DENSE_CHECK) late-checks || status=1; \
+	$(PYTHON) flow/outline_digest.py $(DENSE)/late/final.def --expect flow/compact_outline.sha256 || status=1; \
+	$(MAKE) dense-label-loop || status=1; \
+	$(MAKE) dense-label-loop-bad || status=1; \
 	$(MAKE) dense-skew || status=1; \
 	$(MAKE) dense-skew-bad || status=1; \
 	exit $$status
@@ -132,7 +141,7 @@ dense-try: dense-finish
 dense-bench: dense-sources
 	$(SIGNOFF) run signoff/omu_dense.toml --only design,bench --out $(BUILD)/signoff-dense-bench
 
-dense-signoff: dense-finish $(COMPACT)/late/final.def
+dense-signoff: dense-finish compact-finish
 	$(MAKE) dense-bumps
 	$(MAKE) dense-checks
 	$(MAKE) dense-eq
@@ -147,6 +156,7 @@ signoff-dense: dense-signoff
 dense-ci: dense-detail
 	$(MAKE) dense-cases
 	$(MAKE) dense-bench
+	$(PYTHON) flow/outline_digest.py $(DENSE)/flow/detail.def --expect flow/compact_outline.sha256
 	$(DENSE_MAKE) $(DENSE_CHECK) SAME_PINS_DEF=$(COMPACT)/flow/floorplan.def check-floorplan
 	! $(DENSE_MAKE) $(DENSE_CHECK) SAME_PINS_DEF=$(COMPACT)/flow/floorplan.def check-floorplan-bad \
 		> $(DENSE)/check-floorplan-bad.log 2>&1
@@ -191,3 +201,12 @@ REGIONS_DEF ?= $(DENSE)/flow/place.def
 dense-regions:
 	$(PYTHON) flow/region_density.py $(REGIONS_DEF) $(foreach region,$(DENSE_REGIONS),--region $(region)) \
 		$(if $(filter %final.def,$(REGIONS_DEF)),--routing)
+
+# Must fail: the same loop with clk_core at 0.9 ns.
+dense-label-loop-bad: dense-finish flow/label_loop.tcl
+	sed 's/^set core_period $(DENSE_PERIOD)$$/set core_period 900.0/' $(DENSE_SDC) > $(DENSE)/late/func_900ps.sdc
+	grep -q '^set core_period 900.0$$' $(DENSE)/late/func_900ps.sdc
+	! OMU_BUILD=$(DENSE)/late OMU_DATABASE=$(DENSE)/late/final.odb OMU_SPEF=$(DENSE)/late/final.spef \
+		OMU_SDC=$(DENSE)/late/func_900ps.sdc OMU_SETTINGS=$(DENSE_SETTINGS) $(LAYOUT) flow/label_loop.tcl \
+		> $(DENSE)/late/label_loop_bad.log 2>&1
+	grep 'LOOP FAIL' $(DENSE)/late/label_loop_bad.log

@@ -12,5 +12,8 @@ source [file join [file dirname [info script]] compact.tcl]
 set outline_def [expr {[info exists ::env(OMU_OUTLINE_DEF)] ? $::env(OMU_OUTLINE_DEF) : ""}]
 
 # The utilization at the floorplan is a figure of the dense netlist in the compact core (73.12% on the first
-# floorplan), not a target. The floorplan check holds it within half a point below and one point above.
+# floorplan), not a target. The floorplan check holds it within a quarter point either way, about 0.5% of the
+# standard-cell area, so that a netlist that grows or shrinks by more is seen.
 set core_utilization 0.7312
+set utilization_below 0.25
+set utilization_above 0.25

@@ -182,10 +182,12 @@ def run_merges(capacity=OBJECT_CAPACITY):
         teeth = belt()
         for k in range(capacity):
             raise_line(teeth, 600 + 2 * k, 600 + 2 * k, row=12)
-        run.profile(teeth)
+        full = run.profile(teeth)
+        run.read(full, 9000, 'OPEN_OBJECTS')
         bar = belt()
         raise_line(bar, 600, 600 + 2 * (capacity - 1), row=14)
-        run.profile(bar)
+        merged = run.profile(bar)
+        run.read(merged, 9000, 'OPEN_OBJECTS')
         run.profile(belt())
     return run.build()
 
