@@ -16,7 +16,8 @@ def digest(path):
     # The net on a pin is left out, since port buffers rename it between placement and routing.
     pin_lines = [re.sub(r"\+ NET \S+ ", "", " ".join(line.split())) for line in pins.group(1).splitlines() if line.strip()]
     lines = [die.group(0)] + rows + pin_lines
-    return hashlib.sha256("\n".join(lines).encode()).hexdigest(), len(rows), pins.group(1).count("\n- ") + 1
+    count = sum(line.startswith("- ") for line in pin_lines)
+    return hashlib.sha256("\n".join(lines).encode()).hexdigest(), len(rows), count
 
 
 def main():
