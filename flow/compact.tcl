@@ -17,10 +17,19 @@ set corridor_min 30.0
 set utilization_below 0.5
 
 # ROUTING
-# On the first routed derivative the port path from scan_in[7] to the first flop of the pclk chain lost 12.9 ps
-# of hold between this repair and the sign-off (+3.3 ps at FF): the pin lies 106 um from the flop across the
-# corridor, and the detailed wires came out faster than the global route's estimate. Hold keeps 25 ps in hand.
-set route_hold_margin 25
+# Hold keeps the base's 15 ps in hand at the routing stage's repair. On the third derivative the paths from the
+# clk_core inputs lost 15 ps of hold on average (27 at most) between that repair and the sign-off at FF, and the
+# paths between registers that the repair held near its margin lost 13 ps at most. The port budgets had been read
+# before any wire was estimated, and on the estimated wires their reference register arrived 16 ps after the mean
+# of clk_core, where the sign-off takes one at the mean. Read again on the estimated wires, the budgets left those
+# paths 1 ps off the sign-off on average. The finish reads them again on its extraction too, for its reports.
+set port_budgets_on_wires 1
+
+# scan_in[7] stands on the south edge 75.7 um or more from every flop of the pclk chain, so no order of the chain
+# shortens its wire by more than 4 um. That wire runs along the die edge, where the extraction finds 40% less
+# capacitance than the estimate, and the path lost 17 ps at FF even with the budgets read again (scan_in[5]
+# 11 ps). The scan input paths alone keep 25 ps in hand.
+set route_scan_hold_margin 25
 
 # SPARE CELLS
 # Global placement leaves some cells over the memories, and a center that must move went to the nearest register

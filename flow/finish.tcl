@@ -38,11 +38,16 @@ write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $build/fina
 
 # REPORTS
 # The extraction comes after the outputs are written, because it drops the router's patches from the database. The
-# timer sees the extracted wires only once they are read back from the SPEF.
+# timer sees the extracted wires only once they are read back from the SPEF. A derivative reads its port budgets
+# again on them (port_budgets_on_wires), as the sign-off chooses their reference register on its extraction.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/final.spef
+}
+if {[info exists port_budgets_on_wires] && $port_budgets_on_wires} {
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
 }
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -format end -group_path_count 3

@@ -17,6 +17,14 @@ global_route -congestion_iterations 100 -congestion_report_file $build/congestio
 # Hold keeps 15 ps in hand, because the sign-off's extraction read the fast corner's hold about 7 ps below this
 # stage's estimate on the first full run. A derivative may keep more (route_hold_margin).
 estimate_parasitics -global_routing
+
+# The port budgets were read before any wire was estimated, so their reference register no longer sits at the mean
+# clock arrival that these wires give, as it does in the sign-off on the extracted ones. A derivative reads them
+# again here (port_budgets_on_wires); the others keep the budgets that they were closed with.
+if {[info exists port_budgets_on_wires] && $port_budgets_on_wires} {
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+}
 report_worst_slack -max
 report_worst_slack -min
 repair_design -case_ports
@@ -29,6 +37,27 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 15}]
+
+# SCAN INPUT HOLD
+# A derivative may keep more hold on the paths from the scan inputs to the first flops of their chains
+# (route_scan_hold_margin). Buffers go in front of the flop's scan input, one at a time, until the path has it.
+if {[info exists route_scan_hold_margin]} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach port [get_ports scan_in*] {
+        for {set added 0} {$added < 4} {incr added} {
+            set path [find_timing_paths -from $port -path_delay min]
+            if {[get_property $path slack] >= $route_scan_hold_margin} break
+            set pin [get_property $path endpoint]
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name scan_hold \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            estimate_parasitics -global_routing
+        }
+        set path [find_timing_paths -from $port -path_delay min]
+        puts [format "SCAN HOLD %s to %s: %.2f ps, %d buffers added" [get_full_name $port] \
+            [get_full_name [get_property $path endpoint]] [get_property $path slack] $added]
+    }
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
