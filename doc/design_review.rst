@@ -200,9 +200,13 @@ before these fixes) with the project's own scripts and read-only analyses.
                 not show that the floor works                              run looks for the floor's message
    C4  medium   Hold from ``scan_in[7]`` to the first flop of the pclk     The derivative's routing stage keeps 25    sign-off ``slack`` of the
                 chain: +15.2 ps after the repair at global route, +3.3 ps  ps of hold in hand                         released derivative
-                at FF in the sign-off; the pin lies 106 um from the flop   (``route_hold_margin``), which took        (+9.9 ps at FF)
-                and the wires came out faster than estimated               12,392 hold buffers; hold at FF is now
-                                                                           +9.9 ps
+                at FF in the sign-off; the pin lies 106 um from the flop   (``route_hold_margin``), which took        (+9.9 ps at FF); partial
+                and the wires came out faster than estimated               12,392 hold buffers; hold at FF is now     sign-off of the fourth
+                                                                           +9.9 ps. Since then the routing stage      derivative (run record)
+                                                                           reads the port budgets again on the
+                                                                           estimated wires and keeps 25 ps on the
+                                                                           scan input paths alone, 15 ps elsewhere
+                                                                           (3,121 hold buffers; +11.0 ps at FF)
    C5  low      The check compared the pins' order with the base's but     The check compares each pin's layer with   ``compact-check-floorplan-bad``
                 not their layers: ``clk_core`` moved to M6 passed          the reference floorplan; the altered copy  in CI
                                                                            puts a south pin on M3

@@ -719,9 +719,12 @@ at ``clk_core`` in the west pin gap and is built by the base's tree settings, wi
 buffers beside the registers that talk to them; the farthest sinks, in the feature block, lie at least 330 um
 of wire from the root. The port paths stay short, since the pixel and colour inputs are
 registered beside the west pins, the point and record outputs leave from registers beside the east pins, and
-the APB unit sits in the corridor above the south pins. The routing stage's hold repair keeps 25 ps in hand,
-where the base's keeps 15, because a port path of the first derivative lost 12.9 ps of hold to detailed
-routing (design review C4); it costs about 12,400 hold buffers and 0.25 mW.
+the APB unit sits in the corridor above the south pins. The routing stage reads the port budgets again once the
+global routes are estimated, so that they count from the mean clock arrival on those wires as the sign-off's do
+on the extracted ones, and its hold repair keeps the base's 15 ps in hand. The scan input paths alone keep
+25 ps: ``scan_in[7]`` stands 76 um or more from every flop of the pclk chain, along the die edge, where the
+estimate reads the wire about 17 ps slower at FF than the extraction (design review C4; run record "Compact
+derivative", "Fourth derivative").
 
 The derivative carries spare clusters by the base's stage, mix and reach rules, found by query on its own
 placement: 43 clusters (30 by bin, 10 over the risk units and 3 for reach), 774 cells. Global placement leaves

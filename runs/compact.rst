@@ -284,3 +284,88 @@ fixed base, which accounts for part of its power.
 
 Not run or not measured: the crossing bench below the six-pclk spacing of core resets, the grid at other
 activities than the workload's, and any timing at RC corners other than the platform's single one.
+
+Fourth derivative
+-----------------
+
+The released derivative kept 25 ps of hold in hand at the routing stage's repair for one port path (design
+review C4). Its hold was timed again endpoint by endpoint in two ways on the released layout: as the routing
+stage sees it (the routed placement routed again globally and estimated with the stage's settings, both corners)
+and as the sign-off sees it (its libraries and extraction, FF alone). Over the 32,014 hold endpoints at FF the
+estimate stood 0.4 ps above the sign-off at the median and 9.7 ps at the 99th percentile, and the paths between
+registers that the repair held within 10 ps of its margin lost 13 ps at most. The paths from the clk_core
+inputs lost 15 ps on average and 27 at most, and every one of the ten worst hold slacks at sign-off was theirs.
+The worst, from ``pix_sop``:
+
+.. code-block:: text
+
+   pix_sop to u_pixel_in.count_beat[5]/D, FF        routing stage   sign-off
+   launch at the port budget's reference register       198.2        178.6 ps
+   port to D                                              60.9         60.3
+   capture clock                                         218.8        214.6
+   hold slack                                            +25.6         +9.9
+
+The port budgets count from the register nearest the mean clock arrival, and the routing stage had read them
+before any wire was estimated. On the global routes' wires that register (``u_result_buf.g_lane[1].even_word[26]``)
+arrived 16.2 ps after the mean of clk_core (211.1 against 194.9 ps at FF, midway between early and late), while
+the sign-off takes its reference at the mean of its extracted tree; the estimate's own mean lay 3.9 ps above the
+sign-off's. With the budgets read again after the estimate, the paths from the clk_core inputs came within
+1.1 ps of the sign-off on average, and the paths between registers did not move.
+
+``scan_in[7]`` lost its hold elsewhere:
+
+.. code-block:: text
+
+   scan_in[7] to u_apb.state[1]/SI, FF              routing stage   sign-off
+   launch at the pclk reference register                 53.9         48.7 ps
+   input buffer at the pin (BUFx2)                       22.4         18.8
+   its load                                              14.2          9.0 fF
+   wire to the hold buffer beside the flop               17.0          7.5
+   hold buffer (BUFx2)                                   24.8         19.9
+   capture clock                                         61.0         54.6
+   hold slack                                           +44.7        +27.9
+
+The data path lost 18.2 ps, and the clocks and the flop's hold time gave back 1.4. The first flop of the pclk chain
+stands 79.5 um from the pin, and the wire runs 76 um along the die's south edge on M4 and M6, where the extraction
+finds 8.6 fF against 13.6 fF in the estimate. Every flop of the chain lies 75.7 um or more from the pin, so the
+chain's order stays. Reading the budgets again left this path as it was (16.8 ps lost); of the other scan inputs
+``scan_in[5]`` lost 11.2 ps and the rest 6.8 ps at most. Estimates from the extraction's rules took the loss of
+``scan_in[7]`` to 9.2 ps but widened the spread elsewhere (102 paths within 15 ps of the margin lost over 8 ps,
+against 31), so they were not taken.
+
+The derivative now reads its port budgets again on the estimated wires at the routing stage, and on the
+extracted ones for the finish's reports (``port_budgets_on_wires``), repairs hold with the base's 15 ps, and
+then puts buffers in front of the first flops' scan inputs until every scan input path has 25 ps
+(``route_scan_hold_margin``): one buffer each on ``scan_in[3]``, ``[4]``, ``[5]`` and ``[7]``. The base, its fix,
+the 800 MHz round and the 900 MHz grade rebuilt byte for byte (routed DEFs ``973f445``, ``20fef35``,
+``202cb9b``, ``c5a17b6``), and the derivative's floorplan, placement and tree did not change.
+
+.. code-block:: text
+
+                                           third derivative   fourth derivative
+   hold buffers of the routing repair          12,392              3,121 (+4 on scan inputs)
+   hold buffers in the layout (hold*)          19,719             10,450 (+4)
+   standard cells                              89,575             80,310
+   cell area after the routing repair       12,604.0 um2       11,869.5 um2
+   wire                                       625,645 um         618,638 um
+   power at TT                                 110.80 mW          110.76 mW
+   hold FF / TT / SS                     +9.9 / +15.5 / +28.2   +11.0 / +20.2 / +31.9 ps
+   setup SS                                     +44.4              +32.1 ps
+   scan_in[7], routing stage / sign-off FF  +44.7 / +27.9        +38.1 / +21.6 ps
+
+The sign-off figures come from a partial run (``signoff run signoff/omu_compact.toml --only
+slack,electrical,clocks,power``), which passed its 69 items; the routing stage's figures for ``scan_in[7]`` are
+the routed placement estimated again (the stage's own log gives +42.9 ps after its buffer). The worst hold at
+FF is now a path between registers, ``u_feature.stage5_sum_yy[24]`` into the scan input of
+``u_feature.stage1_sum_y[23]``; the worst from an input is +16.2 ps (``apb_pwdata[20]``), and ``pix_sop`` is no
+longer among the worst. Setup at SS fell to +32.1 ps on ``pix_sop`` into ``u_pixel_in.count_beat[7]``: with the
+budgets read before the wires, the routing stage had launched every clk_core input 16 ps late and its setup
+repair had kept that much more in hand there. The finish's own report on its extraction reads +26.6 ps of setup
+and +10.0 ps of hold; with the budgets read before its extraction it had read -0.3 ps of setup on that path.
+
+The derivative's own checks (``make compact-checks``) passed on this layout: scan shift through 8 chains and
+15,072 flops, four-state on three netlists, SLVT 2.5% of 80,310 standard cells, the clock tree, the floorplan
+and scan check (43 spare clusters, farthest logic 29.5 um), the crossing bench at 1,250 ps (160,000 core resets,
+no miss), crossing skew 72.8 ps at SS and 37.8 ps at FF against 625 ps, and DRC 0. The proof of the routed
+netlist against the derivative's RTL (``make compact-eq``) was EQUIVALENT. No whole sign-off has run on this
+layout, so the derivative's rows of ``runs/signoff.csv`` are still those of release 1.3.
