@@ -232,3 +232,69 @@ apart on the west, east and south edges; setup +51.5 ps at SS, clock skew 49 ps,
 1.39% of all instances; no signal wire on M1, M8 or M9; 40 spare clusters with the farthest logic 30.4 um
 away. The reviewer also named the static drop as unmeasured on the smaller grid, with 20 bumps a rail
 against the base's 30; the derivative's sign-off measures it.
+
+
+Review of the dense derivative
+------------------------------
+
+The plan of "Dense derivative", its settings, make file, floorplan branch and checks were read against the
+dense derivative's targets by a reviewer with no part in them, who measured the first dense layout (commit
+``cf2d5c9``, routed with the compact derivative's 25 ps hold margin) with the project's own scripts and
+read-only analyses.
+
+.. table::
+
+   === ======== ========================================================== ========================================== =========================
+   id  severity failing case                                               fix                                        covered by
+   === ======== ========================================================== ========================================== =========================
+   D1  high     The utilization band (72.62 to 74.12%) let the check's     The dense band is a quarter point either   ``dense-check-floorplan-
+                altered copy through at 72.70%, so the bad-input run       way of 73.12%; the altered copy fails at   bad`` and ``dense-ci``
+                could not show the band working, and a netlist 2% smaller  72.70%
+                passed
+   D2  high     The plan put the added logic beside the memories that it   The plan now gives the measured places.    ``make dense-regions``;
+                serves. The placer spread it over every region instead:    No region or blockage was tried, because   sign-off ``slack`` and
+                367 feature registers (compact 22) and 107 redirect        the corridor and east region hold no room  ``ir`` (run record)
+                registers stand in the result channel, whose M3 and M5     for 9,774 feature registers, and the
+                use doubled (42% and 49%), and the worst setup endpoints   layout meets timing, routes with no
+                lie there                                                  marker and drops 1.9%
+   D3  medium   The loop script timed neither the translation in front of  ``flow/label_loop.tcl`` times the loop     ``dense-label-loop`` and
+                ``window_right`` (+132.4 ps, the tightest label path) nor  among its own registers and every label    ``dense-label-loop-bad``
+                the relabel, encoder and count registers, and failed on    register group, fails below 0 ps, and      in ``dense-checks``
+                nothing                                                    fails as it must at 0.9 ns
+   D4  medium   The sources rule accepted an empty bench patch, with       The rule stops unless each bench file      ``make dense-sources``
+                which the bench read the capacity-128 cases and printed    reads ``tests/cases/dense/`` and the bench
+                no open-objects figure                                     prints the figure
+   D5  medium   The open-objects figure counts objects, not labels held;   The specification says what it leaves      dense bench, runs
+                it leaves out merged pieces, labels held while a record    out; the merges case reads                 ``merges`` and
+                waits and labels freed at once                             ``OPEN_OBJECTS`` at 192 and after its 191  ``capacity``
+                                                                           merges, and the capacity case at 192
+   D6  medium   The pin comparison took only layer and place: a widened    Each pin's shape, direction and use and    ``dense-check-floorplan-
+                ``clk_core`` and ``rec_ready`` turned into an output       every row are compared with the            bad`` (both alterations)
+                passed, and the core was not compared                      reference
+   D7  medium   The drop-in reference was the compact derivative as built  A digest of the released compact           ``compact-checks``,
+                now, so a change to its scripts would move both            derivative's die, rows and pins            ``dense-checks``,
+                derivatives together; a clean checkout had no rule for     (``flow/compact_outline.sha256``) is       ``dense-ci``
+                the reference DEF                                          checked on both layouts and fails on the
+                                                                           base's; the dense targets build the
+                                                                           compact derivative first
+   D8  medium   The plan left out the static drop; a vectorless estimate   Measured by the sign-off                   sign-off ``ir``
+                put the dense worst rail 32% above the compact's
+   D9  low      Wrong figures: the 81% counted the memories (standard      Corrected in the specification; run        the specification,
+                cells fill 73.4% of the free rows), M4 and not M6 is the   record added                               runs/dense.rst
+                second layer, 4 M6 edges stay over their reduced
+                capacity, and the cited run record did not exist
+   D10 low      The plan said nothing of hold: the first layout took       The routing stage's hold margin is 15 ps   sign-off ``slack``
+                14,655 routing hold buffers at the compact derivative's    again, with 25 ps on the scan inputs
+                25 ps margin                                               alone (the compact derivative's fix)
+   D11 low      Drop-in beyond the pins: chains of 2,509 flops against     The integration notes state the chains,    integration notes
+                2,143, labels up to 192 on ``pt_label`` and in records,    the label range and the ``ID`` value
+                and an ``ID`` register that cannot tell the two
+                derivatives apart
+   === ======== ========================================================== ========================================== =========================
+
+Held, by the reviewer's measurements: all 300 pins (layer, box, status, direction, use), the 2,996 rows, the
+tracks, the 21 macro places, the grid and the bumps equal the compact derivative's; the utilization of 73.12%
+from 11,091.7 + 27,108.6 + 201.1 um2 over 52,520 um2; the unit growth and the 1,820.6 um2; the loop's +303.0 and
++194.9 ps; the worst setup +63.7 ps at SS on stage 5 in the flow's timing; router and antenna markers 0; spare
+clusters within 15 um of their centers and the farthest logic 29.1 um away on the routed layout; SLVT 2.8%; the
+idle window's 2,628 cycles and the 191 merges of the merges case.

@@ -755,8 +755,10 @@ profile (ymin, ymax). For each profile n the bench counts the records whose span
 comparing only records taken between the same two core resets, because the profile number starts again at 0
 after a core reset. It prints the largest count of a run as ``FIGURE open_objects N`` (0 without records).
 Objects that are still open when a run ends, or that a core reset drops, have sent no record and are not
-counted, and two pieces of one object count once, as the merged object they became. The figure is therefore
-a lower bound of the labels held at once. The records that share a profile with a point window can never
+counted, and two pieces of one object count once, as the merged object they became. Labels held while a
+record waits for ``rec_ready``, and labels that case 3 frees and hands out again, are not seen either. The
+figure is therefore a lower bound of the labels held at once, and the capacity and merges runs also read
+``OPEN_OBJECTS``, the count of allocated labels, at 192. The records that share a profile with a point window can never
 outnumber the distinct nonzero labels on ``pt_label`` in that profile, and the bench counts an error where
 they do.
 
@@ -797,33 +799,48 @@ Floorplan
 ~~~~~~~~~
 
 The die, core, pins, grid, bumps and macro places are the compact derivative's, taken from its floorplan. No
-memory moves, because the capacity adds registers and logic beside the memories that they already serve: the
-label map and flags next to the label rows and merge queue at the corridor's east end, and the feature entry
-references next to the feature pipeline in the east region. The utilization at the floorplan follows from
-the dense netlist in that core, 73.12% against the compact derivative's 69.65%. It is a figure of this
-netlist, not a target: the floorplan and scan check holds it within half a point below and one point above
-73.12%, so that a netlist that grows or shrinks is seen. The same check compares every pin's layer and place,
-and the die, with the compact derivative's routed layout.
+memory moves: the capacity adds registers and logic to the labeling and feature units, whose memories (the
+label rows, the merge queue and the two feature macros) already stand where their data flow ends, in the east
+half. The utilization at the floorplan follows from the dense netlist in that core, 73.12% against the compact
+derivative's 69.65%. It is a figure of this netlist, not a target: the floorplan and scan check holds it within
+a quarter point either way, about 0.5% of the standard-cell area, so that a netlist that grows or shrinks by
+more is seen. The same check compares every pin's layer, place, shape, direction and use, the die and every
+row with the compact derivative's routed layout, and a digest of the released compact derivative's die, rows
+and pins is checked on both derivatives' layouts.
 
-At global placement the cells spread evenly at 60 to 63% of the free rows in every logic region, against 37
-to 56% in the compact derivative (``make dense-regions``, run record "Dense derivative"). Repair and the
-clock tree take the standard cells to about 81% of the rows (80.7% at the routing stage, 76.0% in the compact
-derivative). The fullest regions after routing are the feature pin channel and the north lane channels, the
-narrow channels that the compact derivative also fills most. Global routing uses 25.3% of the signal tracks,
-against 21.2% in the compact derivative, with M3 at 34.8% and M6 at 28.0% the busiest layers.
+The added logic does not stay beside its memories. Global placement spreads the standard cells evenly at 60 to
+63% of the free rows in every logic region (62.9% over the whole core), against 37 to 56% in the compact
+derivative, and the feature pipeline and the redirect map reach west into the result channel: on the first
+dense layout 367 feature registers stood there, against 22 in the compact derivative, and the worst setup
+endpoints of stage 5 lie at its east edge. A region or blockage that kept the feature unit east of the memory
+wall was not tried, because the corridor and the east region have no room for its 9,774 registers. After
+repair, the tree and routing the standard cells fill 69.0% of the free rows (14,076 um2 of 20,405 um2), against
+58.2% in the compact derivative; the fullest regions are the feature pin channel (83%) and the north lane
+channels (78%), and the result channel's M3 and M5 use doubles to 42% and 49%. Global routing uses 25.3% of the
+signal tracks, against 21.2% in the compact derivative, with M3 at 34.8%, M4 at 31.4% and M6 at 28.0%. Four
+M6 edges near the north end of the calibration pair's channel stay four tracks over the reduced capacity that
+global routing allows itself, with real tracks free, and detailed routing ends with no marker.
+
+Hold repair at the routing stage keeps the base's 15 ps, with 25 ps on the scan input paths alone, and reads
+the port budgets again on the estimated wires, as the compact derivative does (run record "Compact derivative",
+fourth derivative). On the first dense layout, built with the compact derivative's former 25 ps margin, it took
+14,655 buffers; with 15 ps it takes 3,858.
 
 Label loop
 ~~~~~~~~~~
 
-The labeling unit's decision is one cycle with no stall. Its loop runs from the window registers P(c - 1),
-P(c), P(c + 1) and the decided label R, through the translation of each through the redirect map (a 192-way
-select of 8 bits), the choice among the four cases and the lowest free label, into the decided label, the
-redirect map, the allocated and seen flags and the run's new flag. At capacity 192 the translations are a
-third wider and the redirect map's update fans each window register out to 192 entries. The budget at SS is
+The labeling unit's decision is one cycle with no stall. The window registers hold P(c - 1), P(c) and P(c + 1)
+already translated, so the loop runs from them and the decided label R through the merge correction, the
+choice among the four cases and the lowest free label into the decided label, the redirect map, the allocated
+and seen flags and the run's new flag. The translation through the redirect map (a 192-way select of 8 bits)
+lies in front of ``window_right``, on the label that enters the window, and on the relabel ports of the idle
+window. At capacity 192 these selects are half again as wide, and the redirect map's update fans each window
+register out to 192 entries. The budget at SS is
 the 1,250 ps period less the 38 ps setup uncertainty and the register's setup time, with every delay derated
-by 5%. The first routed dense layout closes the decision with 303 ps to spare and the redirect
-update with 195 ps (``make dense-label-loop``), so the loop stays as written; the feature pipeline's stage 5
-products remain the tightest paths of the design, as in every earlier layout.
+by 5%. On the first routed dense layout (``make dense-label-loop``) the loop among its own
+registers closes with 194.9 ps to spare, on the redirect update, the decided label with 303.0 ps, and the
+tightest label path, the translation into ``window_right``, with 132.4 ps. The loop stays as written, and the
+feature pipeline's stage 5 products remain the tightest paths of the design, as in every earlier layout.
 
 Spares
 ~~~~~~
