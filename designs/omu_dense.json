@@ -76,7 +76,8 @@
       "+test=framing",
       "+test=peaks",
       "+test=colour",
-      "+test=single_points"
+      "+test=single_points",
+      "+test=label_reuse"
     ]
   },
   "spec": "doc/specification.rst",

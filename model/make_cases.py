@@ -31,6 +31,12 @@ WIDENING = {
 }
 WIDENING_PROFILES = 4
 WIDENING_FIRST = 108
+# Labels that the label reuse run makes the target of a profile's last replay, closes and hands out again, by
+# capacity, with the spacing of its objects and the columns of the object that takes each label again. The run
+# exists only at these capacities; at 192 its labels are all above 128.
+REUSED = {192: (131, 138, 160, 191)}
+REUSED_SPACING = 8
+REUSED_NEW = (1700, 1740)
 
 
 # PROFILE BUILDING
@@ -612,14 +618,96 @@ def run_single_points():
     return run.build()
 
 
+def run_label_reuse(capacity=OBJECT_CAPACITY):
+    """Hands out labels again that the last replay before wrote to, after their objects have closed.
+
+    The first profile starts an object for every label up to the highest target's neighbour, in column order.
+    Each target and the label above it are the arms of one object, which a bar joins in a profile of its own, so
+    that its replay is the last of that profile. The target's object is missing from the next profile and
+    closes, and the profile after hands the target out again to a new object at the right end: the other
+    objects stay open, so the target is the lowest free label. No merge comes in between to move the replay
+    target, and the new object's first run must still start a fresh entry. Between operations the feature unit
+    still holds the last replay's target as its start target, which only this order of events puts on a label
+    whose entry has just been emptied.
+    """
+    run = Builder('label_reuse', capacity=capacity)
+    targets = REUSED[capacity]
+    order = sorted(targets, reverse=True)
+    neighbours = {target + 1 for target in targets}
+    held = [label for label in range(1, max(targets) + 2) if label not in targets and label not in neighbours]
+    # arms, joined arms and the new object of each profile
+    plan = [(order, [], False), (order[1:], order[:1], False)]
+    for k in range(len(order)):
+        plan.append((order[k + 1:], [], False))
+        plan.append((order[k + 2:], order[k + 1:k + 2], True))
+
+    def slot(label):
+        return REUSED_SPACING * label
+
+    for p, (arms, joined, new) in enumerate(plan):
+        columns = belt()
+        row = 12 + 2 * (p % 2)
+        for label in held:
+            raise_line(columns, slot(label), slot(label) + 1, row=row)
+        for target in arms:
+            raise_line(columns, slot(target), slot(target) + 1, row=row)
+            raise_line(columns, slot(target + 1), slot(target + 1) + 1, row=row)
+        for target in joined:
+            raise_line(columns, slot(target), slot(target + 1) + 1, row=16)
+        if new:
+            raise_line(columns, *REUSED_NEW, row=18)
+        index = run.profile(columns)
+        if new:
+            run.read(index, 9000, 'OPEN_OBJECTS')
+    run.profile(belt())
+    return run.build()
+
+
+def replay_target(queue):
+    """Final representative of the last loser of a merge queue, the target of its last replay."""
+    survivors = dict(queue)
+    label = queue[-1][0]
+    while label in survivors:
+        label = survivors[label]
+    return label
+
+
+def reused_targets(expected):
+    """Replay targets that a later profile, with no merge before it, hands out again after their record."""
+    records = list(map(decode_record, expected.records))
+    found = set()
+    for replayed, queue in expected.merges.items():
+        if not queue:
+            continue
+        target = replay_target(queue)
+        for p in sorted(q for q in expected.points if q > replayed):
+            labels = {label for _, label, _ in expected.points[p]}
+            closed = any(r['label'] == target and replayed <= r['ymax'] < p for r in records)
+            fresh = any(r['label'] == target and r['ymin'] == p for r in records)
+            if target in labels and closed and fresh:
+                found.add(target)
+                break
+            if expected.merges.get(p):
+                break
+    return found
+
+
+def check_label_reuse(scenario, expected):
+    missing = set(REUSED[scenario.capacity]) - reused_targets(expected)
+    if missing:
+        raise ValueError(f'label_reuse: replay targets {sorted(missing)} are not handed out again')
+
+
 RUNS = {
     'workload': run_workload, 'merges': run_merges, 'capacity': run_capacity,
     'backpressure': run_backpressure, 'apb': run_apb, 'reset_core': run_reset_core,
     'reset_apb': run_reset_apb, 'framing': run_framing, 'peaks': run_peaks, 'colour': run_colour,
-    'single_points': run_single_points,
+    'single_points': run_single_points, 'label_reuse': run_label_reuse,
 }
-SIZED_RUNS = {'merges', 'capacity'}
-CHECKS = {'merges': check_merges, 'capacity': check_capacity}
+SIZED_RUNS = {'merges', 'capacity', 'label_reuse'}
+CHECKS = {'merges': check_merges, 'capacity': check_capacity, 'label_reuse': check_label_reuse}
+# runs made only at some capacities
+CAPACITY_RUNS = {'label_reuse': set(REUSED)}
 
 
 # FILES
@@ -705,10 +793,14 @@ def main():
     parser.add_argument('--out', help='case folder; by default the capacity\'s folder under tests/')
     parser.add_argument('--contract', choices=CONTRACTS, default=RESET_CONTRACT,
                         help='core reset contract that the cases must keep to')
-    parser.add_argument('runs', nargs='*', default=list(RUNS))
+    parser.add_argument('runs', nargs='*', default=[], help='runs to make; by default every run of the capacity')
     arguments = parser.parse_args()
+    runs = arguments.runs or [name for name in RUNS if arguments.capacity in CAPACITY_RUNS.get(name, CASE_FOLDERS)]
+    for name in runs:
+        if arguments.capacity not in CAPACITY_RUNS.get(name, CASE_FOLDERS):
+            parser.error(f'run {name} is not made at capacity {arguments.capacity}')
     out = arguments.out or pathlib.Path(__file__).resolve().parent.parent / 'tests' / CASE_FOLDERS[arguments.capacity]
-    for name in arguments.runs:
+    for name in runs:
         scenario = RUNS[name](arguments.capacity) if name in SIZED_RUNS else RUNS[name]()
         scenario.capacity = arguments.capacity
         scenario.contract = arguments.contract
