@@ -74,11 +74,11 @@ dense-finish: dense-detail
 	$(DENSE_MAKE) finish
 
 # Worst setup slack by group of endpoints at the slow corner: DENSE_STAGE=place (global placement), detail, or
-# route with the routed database's tree.
+# final (the routed layout with its tree and extraction).
 DENSE_STAGE ?= place
 dense-groups: dense-sources
-	$(DENSE_MAKE) path-groups GROUPS_DATABASE=$(if $(filter route,$(DENSE_STAGE)),$(DENSE)/late/route.odb,$(DENSE)/flow/$(DENSE_STAGE).odb) \
-		GROUPS_TREE=$(if $(filter route,$(DENSE_STAGE)),1,0)
+	$(DENSE_MAKE) path-groups $(if $(filter final,$(DENSE_STAGE)),GROUPS_DATABASE=$(DENSE)/late/final.odb \
+		GROUPS_SPEF=$(DENSE)/late/final.spef GROUPS_TREE=1,GROUPS_DATABASE=$(DENSE)/flow/$(DENSE_STAGE).odb)
 
 # CHECKS AND PROOF
 # The base's own checks on the dense derivative's layout, with its settings, the base's pin order and the compact

@@ -34,21 +34,21 @@ omu_900,timed_endpoints,64042
 omu_900,wire_length_um,585766
 omu_compact,bench_point_latency,22
 omu_compact,bench_profile_cycles,16384
-omu_compact,cell_area_um2,12604
+omu_compact,cell_area_um2,11869.5
 omu_compact,core_area_um2,52520
 omu_compact,die_area_um2,54526.6
 omu_compact,excepted_endpoints,308
 omu_compact,exceptions,18
-omu_compact,hold_slack_ns,0.009874
+omu_compact,hold_slack_ns,0.011002
 omu_compact,max_delays_ns,11.25
 omu_compact,period_ns,1.25
 omu_compact,point_latency_spread,0
-omu_compact,power_mw,110.805
+omu_compact,power_mw,110.762
 omu_compact,profiles_per_s,48828.1
-omu_compact,setup_slack_ns,0.044394
+omu_compact,setup_slack_ns,0.032081
 omu_compact,synth_cells,63198
 omu_compact,timed_endpoints,64042
-omu_compact,wire_length_um,625646
+omu_compact,wire_length_um,618638
 omu_eco,bench_point_latency,22
 omu_eco,bench_profile_cycles,16384
 omu_eco,cell_area_um2,11883.1
