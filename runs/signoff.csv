@@ -49,6 +49,24 @@ omu_compact,setup_slack_ns,0.032081
 omu_compact,synth_cells,63198
 omu_compact,timed_endpoints,64042
 omu_compact,wire_length_um,618638
+omu_dense,bench_open_objects,17
+omu_dense,bench_point_latency,22
+omu_dense,bench_profile_cycles,16384
+omu_dense,cell_area_um2,14075.6
+omu_dense,core_area_um2,52520
+omu_dense,die_area_um2,54526.6
+omu_dense,excepted_endpoints,308
+omu_dense,exceptions,18
+omu_dense,hold_slack_ns,0.007118
+omu_dense,max_delays_ns,11.25
+omu_dense,period_ns,1.25
+omu_dense,point_latency_spread,0
+omu_dense,power_mw,113.57
+omu_dense,profiles_per_s,48828.1
+omu_dense,setup_slack_ns,0.062507
+omu_dense,synth_cells,77779
+omu_dense,timed_endpoints,74282
+omu_dense,wire_length_um,738596
 omu_eco,bench_point_latency,22
 omu_eco,bench_profile_cycles,16384
 omu_eco,cell_area_um2,11883.1

@@ -1,0 +1,136 @@
+Dense derivative
+================
+
+The dense derivative is the fixed base's function (the frozen RTL with ``eco/fix_reset.patch``) at
+open-object capacity 192 (``eco/dense_capacity.patch``), implemented again from synthesis at a clk_core period
+of 1.25 ns in the compact derivative's die, core and pins (specification, "Dense derivative"). It is built by
+``make signoff-dense`` into ``build/dense`` with the compact derivative's floorplan script, constraints and
+settings and the few settings of ``flow/dense.tcl``, and its bench is the fixed bench with
+``eco/dense_bench.patch``, which reads the cases that the model writes at capacity 192. No RTL change beyond
+the capacity and no timing ECO were needed.
+
+Trial synthesis at 192
+----------------------
+
+``make dense-synth`` (commit ``cf2d5c9``) gave 77,800 cells (17,647 registers) and 11,091.7 um2 of standard
+cells, and missed its own layout estimate by 1 ps on ``u_feature.write_entry``; the compact derivative's
+netlist has 63,219 cells (15,087 registers) and 9,271.1 um2. Charged to the unit of the first named register
+that each cell drives:
+
+.. code-block:: text
+
+   unit            cells 128   cells 192   registers 128   registers 192   area 128   area 192 (um2)
+   labeling          15,947      22,487           2,486           3,254      2,129.2    2,904.5
+   feature           29,532      37,428           7,982           9,774      4,496.0    5,536.6
+   record output      2,225       2,341             732             732        350.9      353.6
+   others            15,515      15,544           3,887           3,887      2,295.0    2,297.0
+
+The growth is the labeling unit's redirect map, flags, encoder and selects and the feature unit's per-entry
+references and entry selects. The label decision loop is not on the estimate's worst paths.
+
+First layout
+------------
+
+The first dense layout (commit ``cf2d5c9``, ``make dense-finish``) took the compact derivative's outline and
+pins from its floorplan (utilization 73.12%, against 69.65%), kept every macro place and routed with the
+compact derivative's settings of that commit, including its 25 ps hold margin at the routing stage. Global
+placement ended at an overflow of 0.099 with the target density raised to 0.638. By group of endpoints at SS
+(``make dense-groups``; ideal clock at placement, the tree and the extraction when routed):
+
+.. code-block:: text
+
+   group              global placement   detailed placement   routed
+   feature_stage            -170.9             +56.8            +63.7
+   other (D pins)           -105.1             +64.0            +64.3
+   feature_other             +26.7             +82.9            +64.0
+   label                     +40.0             +95.5           +132.4
+   calib                     +82.4             +78.9            +77.5
+   centroid                 +149.6             +53.2           +125.4
+   peak_lane                +165.9            +143.3           +148.8
+   rec_ports                +114.7            +142.6           +133.3
+   state_bank_wd_in         +408.2            +242.9           +151.4
+   pt_ports                 +189.3            +198.5           +213.3
+
+As in every earlier layout the feature pipeline's stage 5 products miss at global placement and repair closes
+them; the label group is never the worst. ``make dense-place-map`` draws the global placement's density
+(``doc/omu_dense_place_density.png``): 0.6% of the free area lies in tiles above 70% and none above 80%, the
+fullest tile (90%) at the east edge of the feature channel.
+
+Global route started with 18,075 tracks of overflow and ended with 4 gcell edges on M6, at x 134.5 to 136.2 um
+and y 196.1 to 205.2 um at the north end of the calibration pair's channel, each one track over the reduced
+capacity that global routing allows itself, with real tracks free. Its use by layer:
+
+.. code-block:: text
+
+   layer   dense    compact derivative
+   M2      17.78%   15.10%
+   M3      34.84%   30.35%
+   M4      31.41%   27.05%
+   M5      19.45%   16.49%
+   M6      27.99%   21.69%
+   M7      20.21%   16.70%
+   total   25.27%   21.18%
+
+Detailed routing ended with no marker. The label loop on the routed layout (``make dense-label-loop``): the
+loop among its own registers +194.9 ps (the redirect update), the decided label +303.0 ps, the translation into
+``window_right`` +132.4 ps, the tightest label path. The whole sign-off of this layout (``make dense-signoff``)
+passed 29 checks and failed ``record`` alone, since ``runs/signoff.csv`` had no row of the dense derivative
+yet: setup +73.3 ps at SS, hold +9.1 ps at FF, drop 1.92% (13.4 mV) on VDD, 113.6 mW at TT,
+``bench_max_open_objects`` 192, mutants 28 of 30 and 17 of 20 with two survivors (below).
+
+Review
+------
+
+The plan and this layout were read by a reviewer with no part in them (design review, "Review of the dense
+derivative", D1 to D11). The findings changed the checks and the plan, not the layout: the utilization band
+could not see its own altered copy (D1), the added logic had spread into the result channel, which the plan
+now says (D2), the loop script missed the tightest label path (D3), and the pin comparison, the sources rule
+and the reference of the outline were each weaker than the targets (D4, D6, D7).
+
+Second layout
+-------------
+
+The second dense layout (commit ``1d0af95``) differs from the first only by the compact derivative's hold fix,
+which it takes with the compact derivative's settings: the routing stage reads the port budgets again on the
+estimated wires and keeps 15 ps of hold, with 25 ps on the scan input paths alone (run record "Compact
+derivative", "Fourth derivative"). Placement and the tree are those of the first layout. The routing stage's
+hold repair took 3,858 buffers (14,655 before), and one buffer went in front of the first flop of six of the
+eight scan chains. Its whole sign-off with the review's checks (``make dense-signoff SIGNOFF_FLAGS=--record``)
+passed every check and wrote the dense rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SHIFT PASS 8 chains, 17632 flops
+   VT PASS SLVT share 2.6% of 97706 standard cells, limit 32%
+   CROSSING PASS error with effect 0, ... (32 runs, 160000 core resets ...)    (at 1250.0 ps)
+   spares: 43 of 43 clusters, 774 cells, 0 used, farthest logic 29.0 um from a cluster
+   utilization at the floorplan 73.12%, core 250.67 x 209.52 um, 21 memories
+   123550 passed, 0 failed                       (floorplan and scan check)
+   OUTLINE PASS build/dense/late/final.def: die, 2996 rows and 300 pins as flow/compact_outline.sha256
+   LOOP PASS worst slack 132.4 ps
+   DRC 0 markers in the routed layout
+   SKEW slow skew 11.5 ps (at most 625.0)
+   proof EQUIVALENT                              (make dense-eq)
+   PASS  frozen       3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS omu_dense: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +62.5, +261.9 and +337.1 ps at SS, TT and FF, hold +32.3, +20.8 and +7.1 ps, shift mode +5,237 ps or
+more. The drop is 1.92% (13.4 mV) on VDD and 1.86% on VSS, power 113.6 mW at TT (an estimate, 97.2 mW of it in
+the memories). ``bench_max_open_objects`` is 192, from the capacity run. The mutants counted 30 of 30 and 19 of
+20 with the extra bench, 28 of 30 and 19 of 20 with the design's own bench alone; the one control survivor is
+the lost reset of lane 1's ``stage3_head``, as in every configuration. Coverage is 97.7% of lines and 95.0% of
+branches.
+
+Mutant survivor of the first sign-off
+-------------------------------------
+
+The first dense sign-off left one new survivor, drawn twice (mutants 96 and 100): the start condition
+``run_take || fetch_valid`` of the entry table stuck at 1 for one label (131 and 138). Such a label's entry
+is set valid again with the old reference on the first cycle after the label is handed out again, if the
+label was the target of the last replay, so a new object's first run adds onto the closed object's entry.
+The new run ``label_reuse`` makes four labels (131, 138, 160 and 191) the surviving label of a profile's last
+replay, closes their objects and hands each label out again at once while 184 other objects stay open. The
+mutated bench fails it on the new objects' records (first profile 0 in place of 3), and a mutants run with it
+caught both. Only labels whose replay target is handed out again are tested, so the same mutant drawn for
+another label may survive.
