@@ -134,3 +134,61 @@ replay, closes their objects and hands each label out again at once while 184 ot
 mutated bench fails it on the new objects' records (first profile 0 in place of 3), and a mutants run with it
 caught both. Only labels whose replay target is handed out again are tested, so the same mutant drawn for
 another label may survive.
+
+Cost against the compact derivative
+-----------------------------------
+
+Both columns come from the whole sign-offs of the work tree at commit ``1d0af95`` (the compact derivative with
+its hold fix, ``make compact-signoff SIGNOFF_FLAGS=--record``) and ``9cc34e2`` (the dense derivative's second
+layout), and from their routing logs and own checks:
+
+.. table::
+
+   ================================== ======================= =======================
+   figure                             compact derivative      dense derivative
+   ================================== ======================= =======================
+   open-object capacity               128                     192
+   synthesized cells (registers)      63,198 (15,087)         77,779 (17,647)
+   die and core                       54,527 and 52,520 um2   the same
+   utilization at the floorplan       69.65%                  73.12%
+   utilization after repair           74.6%                   78.8%
+   placed cells                       80,310                  97,706 (+21.7%)
+   cell area                          11,869.5 um2            14,075.6 um2 (+18.6%)
+   standard cells over free rows      58.2%                   69.0%
+   SLVT share (standard cells)        2.5%                    2.6%
+   wire length                        618,638 um              738,596 um (+19.4%)
+   global route use / overflow        21.18% / 0              25.27% / 4 M6 edges one
+                                                              track over the reduced
+                                                              capacity, real tracks
+                                                              free
+   router markers, DRC                0, 0                    0, 0
+   power at TT (estimate)             110.8 mW                113.6 mW
+   static drop, worst rail            1.93% (13.5 mV)         1.92% (13.4 mV)
+   setup SS / TT / FF, func           +32.1 / +234.9 /        +62.5 / +261.9 /
+                                      +325.9 ps               +337.1 ps
+   hold SS / TT / FF, func            +31.9 / +20.2 / +11.0   +32.3 / +20.8 / +7.1 ps
+                                      ps
+   setup SS / TT / FF, shift          +5,285 / +5,513 /       +5,237 / +5,477 /
+                                      +5,637 ps               +5,606 ps
+   hold SS / TT / FF, shift           as in func              as in func
+   clock skew / port skew at SS       36.9 / 20.2 ps          70.2 / 54.7 ps
+   scan chains                        8, 15,072 flops         8, 17,632 flops
+   spare clusters                     43, 774 cells           43, 774 cells
+   ================================== ======================= =======================
+
+The dense derivative's setup is better than the compact derivative's because the compact derivative's worst
+path now runs from ``pix_sop``, whose budget the hold fix reads on the estimated wires, where the dense
+layout's worst stays on the feature pipeline's stage 5. Its clock skew and port skew are twice the compact
+derivative's, within the bound of 62.5 ps on the port registers. The power rises by 2.8 mW, of which the
+memories' estimates take none.
+
+``make dense-maps`` draws the global placement's density (``doc/omu_dense_place_density.png``) and the
+routed layout's signal-layer use (``doc/omu_dense_route_use.png``): 0.2% of the area lies in tiles above 70%
+use and none above 80%. The routed layout (``make dense-picture``):
+
+.. image:: ../doc/omu_dense_routed.png
+   :width: 600
+
+Not run or not measured: a placement region or blockage for the feature unit (review D2), the crossing bench
+below the six-pclk spacing of core resets, the grid at other activities than the workload's, timing at RC
+corners other than the platform's single one, and a reading of ``OPEN_OBJECTS`` in the back-pressure run.

@@ -52,3 +52,10 @@ release_1_3,release run of the base with the metal-only fix,53.13,0,8.91,0,0,389
 release_1_3,release run of the 800 MHz round on the fixed base,26.51,0,8.91,0,0,38992,9b127c0,make signoff SIGNOFF_FLAGS=--release
 release_1_3,release run of the 900 MHz grade,53.32,0,9.52,0,0,39021,9b127c0,make signoff SIGNOFF_FLAGS=--release
 release_1_3,release run of the compact derivative,44.39,0,9.87,0,0,39713,9b127c0,make signoff SIGNOFF_FLAGS=--release
+compact,fourth derivative sign-off with --record (hold fix),32.08,0,11.00,0,0,38978.1,81f47fb (work tree),make compact-signoff SIGNOFF_FLAGS=--record
+dense,synthesis at 1.25 ns and capacity 192 (own estimate),-1,,not run,,,37807.9,cf2d5c9,make dense-synth
+dense,first layout global placement,-170.89,-9306.52,not run,0.0986,not routed,,cf2d5c9,make dense-place
+dense,first layout detailed placement,53.24,0,not run,0.0986,not routed,,cf2d5c9,make dense-detail
+dense,first layout partial sign-off (slack electrical clocks),73.33,0,9.06,0 (4 M6 edges at reduced capacity),0,,cf2d5c9,make dense-try
+dense,first layout sign-off (record had no row yet),73.33,0,9.06,0 (4 M6 edges at reduced capacity),0,42008.8,6709cba,make dense-signoff
+dense,second layout sign-off with --record (compact hold fix),62.51,0,7.12,0 (4 M6 edges at reduced capacity),0,41184.2,1d0af95,make dense-signoff SIGNOFF_FLAGS=--record
