@@ -3,13 +3,15 @@ Integration notes
 
 The OMU is one hard block, instantiated four times in the vision SoC, one per laser camera. Each copy is
 placed with its west edge towards the sensor receiver and its east edge towards the ejector scheduler.
-Four layouts of the block are handed over, each as the same set of views. The first is the base, closed at
+Five layouts of the block are handed over, each as the same set of views. The first is the base, closed at
 1.2987 ns, with the metal-only fix of the core reset made from its spare cells. The second is the 800 MHz
 round on it, which swaps thresholds to reach 1.25 ns without moving a cell or a wire. The third is the
 900 MHz speed grade, a layout of its own at 1.1111 ns with the same function, die and pins, which takes the
 same place in the SoC's floorplan as the other two. The fourth is the compact derivative, a layout of its own
 at 1.25 ns with the same function and ports on a die 23.7% smaller, whose outline and pin places are its own
-(section "Compact derivative" below).
+(section "Compact derivative" below). The fifth is the dense derivative, a layout of its own at 1.25 ns with
+192 labels in place of 128 in the compact derivative's outline and pins, a drop-in for it (section "Dense
+derivative" below).
 
 Clocks
 ------
@@ -89,7 +91,8 @@ must stay within 3% of the supply per rail, and this 3% is the block's share of 
 In the release runs of 1.1 (run record "Release runs of the base and the ECO", section "Release 1.1") the
 block took 1.63% (11.4 mV) on its worst rail at 770 MHz, with and without the fix, and 1.68% (11.8 mV) at
 800 MHz. The 900 MHz grade took 1.84% (12.9 mV) in its record run (run record "900 MHz speed grade"), and the
-compact derivative 1.93% (13.5 mV) from 20 bumps a rail on its smaller grid (run record "Compact derivative").
+compact derivative 1.93% (13.5 mV) from 20 bumps a rail on its smaller grid (run record "Compact derivative"),
+and the dense derivative 1.92% (13.4 mV) on the same grid (run record "Dense derivative").
 All are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
 block's, so the SoC must keep its share within what remains of the chip's budget after the block's 3%.
 
@@ -112,8 +115,8 @@ In the release run of the base the memories came to 95.4 mW, so 48.4 mW from the
 above, and 97.1 mW at 800 MHz. The views are the platform's stand-ins, not characterized memories, and the 47 mW are estimates, so
 both parts are estimates. Because the two parts may describe the same power twice, the memories' share, the
 block's total (108.4 mW for the base, 108.4 mW with the fix, 110.7 mW after the 800 MHz round and
-118.1 mW for the 900 MHz grade, with 103.0 mW in its memories, and 110.8 mW for the compact derivative, with
-97.2 mW in its memories, all at TT) and the drops above, which the same currents drive, most likely err high.
+118.1 mW for the 900 MHz grade, with 103.0 mW in its memories, 110.8 mW for the compact derivative and
+113.6 mW for the dense derivative, each with 97.2 mW in its memories, all at TT) and the drops above, which the same currents drive, most likely err high.
 
 Test
 ----
@@ -244,14 +247,36 @@ timing views are those of a layout of its own (section "Views" below), so the So
 when it takes the derivative. Its spare clusters (43, 774 cells) stand elsewhere than the base's, so a
 metal-only fix made for the base does not carry over to it.
 
+Dense derivative
+----------------
+
+The dense derivative takes the compact derivative's place in the SoC's floorplan for sorters of small
+products, where one profile holds more objects. It hands out labels 1 to 192 in place of 1 to 128, so up to
+192 objects can be open at once before points leave with label 0 and count in ``LABEL_OVERFLOW``.
+``pt_label`` and the label field of a record's beat 0 then reach 192, and ``OPEN_OBJECTS`` reaches 192. Its
+die (254.99 x 213.84 um), core, rows and every pin (edge, layer, place, size, direction) are exactly the
+compact derivative's, and the sign-off holds its routed layout to the compact derivative's outline and pins.
+The ports, clocks, resets, port budgets as shares of the period, test and power rules are those of the other
+layouts, and so are the cycle counts (L = 22, 16,384 cycles a profile, 48,828 profiles/s at 800 MHz).
+
+The SoC's software and test program must tell the two derivatives apart by the layout that was placed: the
+``ID`` register reads 0x4F4D5501 in both. The scan chains are longer (8 chains of 17,632 flops in all, the
+seven clk_core chains 2,503 to 2,509 flops long, against 15,072 flops and 2,143 a chain in the compact
+derivative), so shift takes about 17% more cycles and the chain description differs. Its grid and bumps are
+the compact derivative's, and its drop was 1.92% (13.4 mV) on the worst rail, its power 113.6 mW at TT (an
+estimate). Its spare clusters (43, 774 cells) are its own. Its timing views differ from the compact
+derivative's (section "Views" below), so the SoC balances its tree to the dense derivative's own views when it
+takes it.
+
 Views
 -----
 
-``make views`` writes the views of the four hand-off layouts: the base with the metal-only fix, signed off
+``make views`` writes the views of the five hand-off layouts: the base with the metal-only fix, signed off
 at 770 MHz, into ``build/fix/views``, the 800 MHz round on it into ``build/eco/views``, the 900 MHz grade
-into ``build/g900/views`` and the compact derivative into ``build/compact/views`` (``FIX``, ``ECO``, ``G900``
-and ``COMPACT`` on the command line move them). ``make views-fix``, ``make views-eco``, ``make views-900`` and
-``make views-compact`` build one set alone. The base
+into ``build/g900/views``, the compact derivative into ``build/compact/views`` and the dense derivative into
+``build/dense/views`` (``FIX``, ``ECO``, ``G900``, ``COMPACT`` and ``DENSE`` on the command line move them).
+``make views-fix``, ``make views-eco``, ``make views-900``, ``make views-compact`` and ``make views-dense``
+build one set alone. The base
 without the fix is an intermediate database and gets no views. The views are taken from the routed
 databases as they stand and never rebuild them. A set is written again when the content of its database,
 its constraints or the view script changes. Each Liberty view is written in a session of its own, one make
@@ -265,12 +290,17 @@ tree delay is 358.4 ps at SS (base with the fix 378.2 ps), 265.7 ps at TT (277.2
 into 10 fF (550.8). The SoC balances its tree to the grade's own views when it takes the grade.
 
 The compact derivative's views differ in their outline and pins as well as in their timing: its clk_core
-tree delay is 362.4 ps at SS, 265.2 ps at TT and 210.5 ps at FF, its pclk tree delay 75.6 ps at SS, and
-``rec_valid`` leaves 520.7 ps after clk_core at SS into 10 fF. Its clk_core pin allows 1,213.4 ps at SS.
+tree delay is 359.0 ps at SS, 262.4 ps at TT and 208.2 ps at FF, its pclk tree delay 75.0 ps at SS, and
+``rec_valid`` leaves 517.7 ps after clk_core at SS into 10 fF. Its clk_core pin allows 1,196.9 ps at SS. The
+dense derivative's views share the compact derivative's outline and pins: its clk_core tree delay is
+377.6 ps at SS, 287.2 ps at TT and 235.1 ps at FF, its pclk tree delay 104.5 ps at SS, ``rec_valid`` leaves
+523.0 ps after clk_core at SS into 10 fF, and its clk_core pin allows 1,193.1 ps at SS. These figures come
+from ``make views-dense views-compact`` in the work tree at commit ``e440e6f``, on the layouts with the
+compact derivative's hold fix.
 
 The 800 MHz files carry the name ``omu_eco`` in place of ``omu`` (``omu_eco_SS.lib`` with the library
-``omu_eco_SS``, and so on), the grade's ``omu_900`` and the derivative's ``omu_compact``, so that the sets can
-be read side by side. The cell is ``omu`` in all four.
+``omu_eco_SS``, and so on), the grade's ``omu_900`` and the derivatives' ``omu_compact`` and ``omu_dense``, so
+that the sets can be read side by side. The cell is ``omu`` in all five.
 
 .. table:: Views of one layout (names of the 770 MHz set)
 
