@@ -768,7 +768,9 @@ label 0 and count in ``LABEL_OVERFLOW`` (232 points over profiles 0 and 1). The 
 close together at the next empty profile, so that 192 records share profiles 0 and 1 and the run must print
 192. Its widening section then keeps all 192 labels in use in every profile, and one of its bridges merges
 label 192 away. The merges case adds a profile of 192 single-column teeth over a bar, which makes 191
-merges in one profile, the most that C = 192 allows.
+merges in one profile, the most that C = 192 allows. The label_reuse case makes four labels the surviving
+label of a profile's last replay, closes their objects and hands each label out again at once while 184 other
+objects stay open, so that the new object's first run must start a fresh entry.
 
 What capacity 192 adds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -846,5 +848,6 @@ Spares
 ~~~~~~
 
 The spare clusters follow the base's stage, mix and reach rules, found by query on the dense placement. The
-first dense layout carries 43 clusters (30 by bin, 10 over the risk units and 3 for reach), 774 cells, with
-the farthest logic 32.9 um from a cluster at placement.
+dense layout carries 43 clusters (30 by bin, 10 over the risk units and 3 for reach), 774 cells, with the
+farthest logic 32.9 um from a cluster at placement and 29.0 um on the routed layout, against the reach of
+35 um.
