@@ -367,5 +367,7 @@ The derivative's own checks (``make compact-checks``) passed on this layout: sca
 15,072 flops, four-state on three netlists, SLVT 2.5% of 80,310 standard cells, the clock tree, the floorplan
 and scan check (43 spare clusters, farthest logic 29.5 um), the crossing bench at 1,250 ps (160,000 core resets,
 no miss), crossing skew 72.8 ps at SS and 37.8 ps at FF against 625 ps, and DRC 0. The proof of the routed
-netlist against the derivative's RTL (``make compact-eq``) was EQUIVALENT. No whole sign-off has run on this
-layout, so the derivative's rows of ``runs/signoff.csv`` are still those of release 1.3.
+netlist against the derivative's RTL (``make compact-eq``) was EQUIVALENT. The whole sign-off of this layout
+(``make compact-signoff SIGNOFF_FLAGS=--record`` in the work tree after commit ``81f47fb``) passed every check
+with the same slack, 110.76 mW and a drop of 1.93% (13.5 mV), and renewed the derivative's rows of
+``runs/signoff.csv``.
