@@ -841,8 +841,9 @@ register out to 192 entries. The budget at SS is
 the 1,250 ps period less the 38 ps setup uncertainty and the register's setup time, with every delay derated
 by 5%. On the first routed dense layout (``make dense-label-loop``) the loop among its own
 registers closes with 194.9 ps to spare, on the redirect update, the decided label with 303.0 ps, and the
-tightest label path, the translation into ``window_right``, with 132.4 ps. The loop stays as written, and the
-feature pipeline's stage 5 products remain the tightest paths of the design, as in every earlier layout.
+tightest label path, the translation into ``window_right``, with 132.4 ps. On the released layout, routed with the
+hold fix, they are +199.8, +309.0 and +114.7 ps. The loop stays as written, and the feature pipeline's stage 5
+products remain the tightest paths of the design, as in every earlier layout.
 
 Spares
 ~~~~~~

@@ -107,7 +107,7 @@ passed every check and wrote the dense rows of ``runs/signoff.csv``:
    utilization at the floorplan 73.12%, core 250.67 x 209.52 um, 21 memories
    123550 passed, 0 failed                       (floorplan and scan check)
    OUTLINE PASS build/dense/late/final.def: die, 2996 rows and 300 pins as flow/compact_outline.sha256
-   LOOP PASS worst slack 132.4 ps
+   LOOP PASS worst slack 114.7 ps
    DRC 0 markers in the routed layout
    SKEW slow skew 11.5 ps (at most 625.0)
    proof EQUIVALENT                              (make dense-eq)
@@ -116,7 +116,9 @@ passed every check and wrote the dense rows of ``runs/signoff.csv``:
    SIGNOFF PASS omu_dense: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Setup is +62.5, +261.9 and +337.1 ps at SS, TT and FF, hold +32.3, +20.8 and +7.1 ps, shift mode +5,237 ps or
-more. The drop is 1.92% (13.4 mV) on VDD and 1.86% on VSS, power 113.6 mW at TT (an estimate, 97.2 mW of it in
+more. The label loop among its own registers has +199.8 ps (the redirect update), the decided label
++309.0 ps, and the translation into ``window_right``, again the tightest label path, +114.7 ps. The drop is
+1.92% (13.4 mV) on VDD and 1.86% on VSS, power 113.6 mW at TT (an estimate, 97.2 mW of it in
 the memories). ``bench_max_open_objects`` is 192, from the capacity run. The mutants counted 30 of 30 and 19 of
 20 with the extra bench, 28 of 30 and 19 of 20 with the design's own bench alone; the one control survivor is
 the lost reset of lane 1's ``stage3_head``, as in every configuration. Coverage is 97.7% of lines and 95.0% of

@@ -262,3 +262,94 @@ cycles. The DRC deck ran on 150 of the die's 750 windows in each run.
 
 CI from a clean clone of ``9b127c0`` with an empty home folder passed all ten steps (``make ci`` 361 s),
 and again at ``1d24f23``, which adds the maps' script and these records (365 s).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``9cc34e2``. Its release runs are the six whole sign-offs of one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of that commit, with an empty build folder, beside the locked
+copy of the limits: the base, the metal-only fix and the 800 MHz round as before, the 900 MHz grade and the
+compact derivative from synthesis, the compact derivative now with its hold fix (run record "Compact
+derivative", "Fourth derivative"), and then the dense derivative from synthesis on the compact derivative's
+outline and pins, with its own checks (the label loop and the outline digest among them), its proof and its
+sign-off.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release          (clean clone of 9cc34e2, build folder empty)
+   SHIFT PASS 8 chains, 15072 flops              (own checks of the base)
+   spares: 53 of 53 clusters, 954 cells, 0 used, farthest logic 32.3 um from a cluster
+   proof EQUIVALENT                              (make base-eq)
+   SIGNOFF PASS omu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FIX every one of 228699 cells is unchanged in master and place
+   FIX crossing arrivals: request 127.0 ps, acknowledgement 118.7 ps, skew 8.3 ps (at most 625)
+   SIGNOFF PASS omu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   COUNT PASS 36 changed instances are 0.04% of the base, limit 3%
+   SIGNOFF PASS omu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SKEW slow skew 21.9 ps (at most 555.5)
+   SIGNOFF PASS omu_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   VT PASS SLVT share 2.5% of 80310 standard cells, limit 32%
+   spares: 43 of 43 clusters, 774 cells, 0 used, farthest logic 29.5 um from a cluster
+   OUTLINE PASS build/compact/late/final.def: die, 2996 rows and 300 pins as flow/compact_outline.sha256
+   SKEW slow skew 72.8 ps (at most 625.0)
+   SIGNOFF PASS omu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SHIFT PASS 8 chains, 17632 flops              (own checks of the dense derivative)
+   VT PASS SLVT share 2.6% of 97706 standard cells, limit 32%
+   CROSSING PASS error with effect 0, ... (32 runs, 160000 core resets ...)    (at 1250.0 ps)
+   spares: 43 of 43 clusters, 774 cells, 0 used, farthest logic 29.0 um from a cluster
+   utilization at the floorplan 73.12%, core 250.67 x 209.52 um, 21 memories
+   123550 passed, 0 failed                       (floorplan and scan check of the dense derivative)
+   DRC 0 markers in the routed layout
+   OUTLINE PASS build/dense/late/final.def: die, 2996 rows and 300 pins as flow/compact_outline.sha256
+   LOOP PASS worst slack 114.7 ps
+   LOOP FAIL worst slack -235.3 ps               (clk_core at 0.9 ns, must fail)
+   SKEW slow skew 11.5 ps (at most 625.0)
+   proof EQUIVALENT                              (make dense-eq)
+   PASS  frozen       3 of 3 items passed, 358 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS omu_dense: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF CHAIN PASS base, fix, 800 MHz round, 900 MHz grade, compact derivative and dense derivative
+   real    138m27.582s
+
+The base, the fix, the 800 MHz round and the grade rebuilt to the routed DEFs of releases 1.2 and 1.3, byte
+for byte (SHA-1 ``973f445``, ``20fef35``, ``202cb9b`` and ``c5a17b6``), and so to their figures. The compact
+derivative changed by its hold fix alone (routed DEF ``8d8842a`` against ``e22328b`` in 1.3; die, rows and
+pins unchanged, as its outline digest shows): setup +32.1 ps at SS, hold +11.0 ps at FF, drop 1.93%
+(13.5 mV), 110.8 mW, 80,310 placed cells and 11,869.5 um2 of cells, the figures of its ``--record`` run. The
+dense derivative (routed DEF ``22e2534``, the same as its ``--record`` run's) gave setup +62.5, +261.9 and
++337.1 ps at SS, TT and FF, hold +32.3, +20.8 and +7.1 ps, shift mode +5,237 ps or more, drop 1.92%
+(13.4 mV), 113.6 mW at TT (estimate), 97,706 placed cells, 14,075.6 um2 of cells, 738,596 um of wire, no
+router or DRC marker, die 54,526.6 um2, 48,828 profiles/s and ``bench_max_open_objects`` 192. Its ``frozen``
+check compared its ports, pins and outline with the compact derivative's routed layout of the same run.
+
+With the design's own bench, the five runs of the 128-label block caught 29 of the 30 mutants drawn over all
+modules and 19 of the 20 drawn over the control logic; the survivors are the merge queue's mask bit (all) and
+the lost reset of lane 1's ``stage3_head`` (control). The dense run caught 28 of 30 and 19 of 20: the mask
+bit, the lost reset, and the clock gate's test-enable mutant (number 14), which ended as a survivor there.
+The ``rtl`` check left 559 compare points of the base, 365 of the fix, 559 of the round, 590 of the grade,
+560 of the compact derivative and 638 of the dense derivative to random cycles. The DRC deck ran on a sample
+of the die's windows in each run.
+
+``make views`` in the same clone after the release run built the views of the five hand-off layouts (VIEWS
+PASS each; the clk_core pin allows 1,252.6 ps at SS in the fixed base's set, 1,230.0 ps in the round's,
+1,064.7 ps in the grade's, 1,196.9 ps in the compact derivative's and 1,193.1 ps in the dense derivative's).
+
+The clock gate's test-enable mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 14 holds ``scan_en`` at 1 on the test pin of lane 2's clock gate. It ended as proved equivalent in the
+1.3 runs of the base, the fix and the round, and as set aside by the sign-off's rule for scan-mode mutants in
+those of the grade and the compact derivative; in the 1.4 runs it was proved in the base's, set aside in the
+fix's, the round's, the grade's and the compact derivative's, and left a survivor in the dense derivative's.
+The fix, the round, the grade and the compact derivative mutate the same RTL into the same model (their proof
+files of 1.3 are identical), and in every 1.3 run the proof with ``scan_en`` held at 0 ended proved in 10.7 to
+13.1 s. The sign-off then proves the mutant once more with ``scan_en`` free, under a limit of 25 s of
+processor time a try (the command files give it). Those logs end with the proof in the 1.3 runs of the base
+(19.5 s), the fix (21.1 s) and the round (23.0 s), and stop without a result at the same line in the runs of
+the grade and the compact derivative, whose proof of the same work with ``scan_en`` held had taken 10% and
+22% longer than the fix's. The verdict therefore follows the machine's load during the proof, not the design
+or the clock period. Where neither proof ends in time, as in the dense run of 1.4, the mutant stays a
+survivor. No port can see it, since the proof with ``scan_en`` free from a start of zeros finds no output that
+differs once it ends in time, and ``scan_en`` is 0 in function mode; the extra bench's clock-gate check
+(``tb/omu_tb_checks.sv``) catches it: the dense derivative's ``--record`` run in the work tree at
+``1d0af95``, which counts that bench, caught 30 of 30.

@@ -59,3 +59,9 @@ dense,first layout detailed placement,53.24,0,not run,0.0986,not routed,,cf2d5c9
 dense,first layout partial sign-off (slack electrical clocks),73.33,0,9.06,0 (4 M6 edges at reduced capacity),0,,cf2d5c9,make dense-try
 dense,first layout sign-off (record had no row yet),73.33,0,9.06,0 (4 M6 edges at reduced capacity),0,42008.8,6709cba,make dense-signoff
 dense,second layout sign-off with --record (compact hold fix),62.51,0,7.12,0 (4 M6 edges at reduced capacity),0,41184.2,1d0af95,make dense-signoff SIGNOFF_FLAGS=--record
+release_1_4,release run of the base,53.13,0,8.91,0,0,38992,9cc34e2,make signoff SIGNOFF_FLAGS=--release
+release_1_4,release run of the base with the metal-only fix,53.13,0,8.91,0,0,38992,9cc34e2,make signoff SIGNOFF_FLAGS=--release
+release_1_4,release run of the 800 MHz round on the fixed base,26.51,0,8.91,0,0,38992,9cc34e2,make signoff SIGNOFF_FLAGS=--release
+release_1_4,release run of the 900 MHz grade,53.32,0,9.52,0,0,39021,9cc34e2,make signoff SIGNOFF_FLAGS=--release
+release_1_4,release run of the compact derivative (hold fix),32.08,0,11.00,0,0,38978.1,9cc34e2,make signoff SIGNOFF_FLAGS=--release
+release_1_4,release run of the dense derivative,62.51,0,7.12,0 (4 M6 edges at reduced capacity),0,41184.2,9cc34e2,make signoff SIGNOFF_FLAGS=--release
