@@ -22,10 +22,11 @@ all: detail
 # CONTENT KEYS
 # A stage reruns only when the content of its inputs or of the stage before it changes. Each key file is
 # rewritten only when the hash of those contents moves, and the stage's outputs depend on the key alone.
+# The new hash goes to a file of the shell's own, so that makes running side by side can check one key together.
 define content_key
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$(@F) changed"; fi
 endef
 
 # A derivative whose settings file reads another's names both in SETTINGS_SOURCES, so that its stages rerun when either
@@ -158,7 +159,7 @@ model-check:
 # Every step runs even after one fails, so that a run shows all misses. The floorplan check on the altered copy
 # passes here only when it fails on the memory that was turned. The compact derivative builds inside the run's folder;
 # the dense derivative builds in its own, whose sources the sign-off's bench names.
-CI_STEPS = model-check signoff-sources g900-bench fix-bench-late detail eq early check-floorplan compact-ci dense-ci
+CI_STEPS = model-check signoff-sources g900-bench fix-bench-late detail eq early check-floorplan compact-ci dense-ci g1000-ci
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \

@@ -67,16 +67,39 @@ signoff-base: $(LATE)/final.def
 	$(SIGNOFF) run signoff/omu.toml --out build/signoff/omu $(SIGNOFF_FLAGS)
 
 # Everything from a clean checkout: the base from synthesis to GDS and its sign-off, the metal-only fix on it with
-# its proof and sign-off, then the 800 MHz round on the fixed base with its proof, change count and sign-off, then
-# the 900 MHz grade and the compact and dense derivatives, each from synthesis with its checks, proof and sign-off.
-# Make stops at the first step that fails.
-signoff: signoff-base
-	$(MAKE) fix-signoff
-	$(MAKE) eco-signoff
-	$(MAKE) signoff-900
-	$(MAKE) signoff-compact
-	$(MAKE) signoff-dense
-	@echo "SIGNOFF CHAIN PASS base, fix, 800 MHz round, 900 MHz grade, compact derivative and dense derivative"
+# its proof and sign-off, then the 800 MHz round on the fixed base with its proof, change count and sign-off, the 900 MHz
+# and 1 GHz grades and the compact and dense derivatives, each from synthesis with its checks, proof and sign-off.
+# The stages that several levels read are built first: the routed base (the grades' frozen pins), the compact
+# derivative's floorplan (the dense derivative's outline) and the fixed bench. The levels then go in three lanes side
+# by side, each lane in order and on its own folders. Layout keeps its thread count, so that every database is the
+# same as in a serial run, and each whole sign-off gets SIGNOFF_CORES cores. A lane stops at its first failing step,
+# and the chain fails if any lane failed.
+SIGNOFF_LANES ?= 3
+SIGNOFF_CORES ?= 5
+LANE_MAKE = $(MAKE) -j1 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)"
+
+.PHONY: signoff-lane-base signoff-lane-grades signoff-lane-derivatives
+
+signoff:
+	$(MAKE) -j1 finish compact-floorplan fix-sources
+	$(MAKE) -j$(SIGNOFF_LANES) -k signoff-lane-base signoff-lane-grades signoff-lane-derivatives
+	@echo "SIGNOFF CHAIN PASS base, fix, 800 MHz round, 900 MHz grade, 1 GHz grade, compact derivative and dense derivative"
+
+signoff-lane-base:
+	$(LANE_MAKE) signoff-base > build/signoff-lane-base.log 2>&1 || (tail -n 40 build/signoff-lane-base.log; exit 1)
+	$(LANE_MAKE) fix-signoff >> build/signoff-lane-base.log 2>&1 || (tail -n 40 build/signoff-lane-base.log; exit 1)
+	$(LANE_MAKE) eco-signoff >> build/signoff-lane-base.log 2>&1 || (tail -n 40 build/signoff-lane-base.log; exit 1)
+	grep '^SIGNOFF' build/signoff-lane-base.log
+
+signoff-lane-grades:
+	$(LANE_MAKE) signoff-900 > build/signoff-lane-grades.log 2>&1 || (tail -n 40 build/signoff-lane-grades.log; exit 1)
+	$(LANE_MAKE) signoff-1000 >> build/signoff-lane-grades.log 2>&1 || (tail -n 40 build/signoff-lane-grades.log; exit 1)
+	grep '^SIGNOFF' build/signoff-lane-grades.log
+
+signoff-lane-derivatives:
+	$(LANE_MAKE) signoff-compact > build/signoff-lane-derivatives.log 2>&1 || (tail -n 40 build/signoff-lane-derivatives.log; exit 1)
+	$(LANE_MAKE) signoff-dense >> build/signoff-lane-derivatives.log 2>&1 || (tail -n 40 build/signoff-lane-derivatives.log; exit 1)
+	grep '^SIGNOFF' build/signoff-lane-derivatives.log
 
 # PICTURE
 # doc/omu_routed.png is this picture of the fixed base, cut down to 900 pixels and 64 colours.

@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # The databases that are handed over, the base with the metal-only fix at 770 MHz, the 800 MHz round on it and
-# the 900 MHz grade and the compact and dense derivatives each get a folder of views. The views are taken from the
-# databases as they stand and never rebuild them, so build them first (make fix, make eco, make g900-finish, make
-# compact-finish, make dense-finish).
+# the 900 MHz and 1 GHz grades and the compact and dense derivatives each get a folder of views. The views are taken from the
+# databases as they stand and never rebuild them, so build them first (make fix, make eco, make g900-finish, make g1000-finish,
+# make compact-finish, make dense-finish).
 FIX ?= build/fix
 VIEWS ?= $(FIX)/views
 VIEW_CORNERS = SS TT FF
@@ -15,12 +15,14 @@ ECO ?= build/eco
 ECO_VIEWS ?= $(ECO)/views
 G900 ?= build/g900
 G900_VIEWS ?= $(G900)/views
+G1000 ?= build/g1000
+G1000_VIEWS ?= $(G1000)/views
 COMPACT ?= build/compact
 COMPACT_VIEWS ?= $(COMPACT)/views
 DENSE ?= build/dense
 DENSE_VIEWS ?= $(DENSE)/views
 
-.PHONY: views views-fix views-eco views-900 views-compact views-dense views-check-bad
+.PHONY: views views-fix views-eco views-900 views-1000 views-compact views-dense views-check-bad
 
 # Arguments: views folder, database, name of files and libraries, corner, constraints, view, log.
 define view_session
@@ -63,6 +65,7 @@ endef
 $(eval $(call database_views,$(VIEWS),$(FIX)/round/final,omu,constraints/func.sdc))
 $(eval $(call database_views,$(ECO_VIEWS),$$(ECO_FINAL),omu_eco,$(ECO)/func.sdc))
 $(eval $(call database_views,$(G900_VIEWS),$(G900)/late/final,omu_900,$(G900)/func.sdc))
+$(eval $(call database_views,$(G1000_VIEWS),$(G1000)/late/final,omu_1000,$(G1000)/func.sdc))
 $(eval $(call database_views,$(COMPACT_VIEWS),$(COMPACT)/late/final,omu_compact,$(COMPACT)/func.sdc))
 $(eval $(call database_views,$(DENSE_VIEWS),$(DENSE)/late/final,omu_dense,$(DENSE)/func.sdc))
 
@@ -80,6 +83,10 @@ views-900: $(omu_900_views)
 	$(PYTHON) flow/check_views.py --name omu_900 --port $(VIEW_PORT) --period clk_core=1111.1 --period pclk=10000 $(omu_900_libraries)
 	ls -l $(G900_VIEWS)
 
+views-1000: $(omu_1000_views)
+	$(PYTHON) flow/check_views.py --name omu_1000 --port $(VIEW_PORT) --period clk_core=1000.0 --period pclk=10000 $(omu_1000_libraries)
+	ls -l $(G1000_VIEWS)
+
 views-compact: $(omu_compact_views)
 	$(PYTHON) flow/check_views.py --name omu_compact --port $(VIEW_PORT) --period clk_core=1250.0 --period pclk=10000 $(omu_compact_libraries)
 	ls -l $(COMPACT_VIEWS)
@@ -88,7 +95,7 @@ views-dense: $(omu_dense_views)
 	$(PYTHON) flow/check_views.py --name omu_dense --port $(VIEW_PORT) --period clk_core=1250.0 --period pclk=10000 $(omu_dense_libraries)
 	ls -l $(DENSE_VIEWS)
 
-views: views-fix views-eco views-900 views-compact views-dense
+views: views-fix views-eco views-900 views-1000 views-compact views-dense
 
 # Must fail: the 770 MHz database's check with the slow view given again in place of the fast one, as a fast view that took
 # the slow corner's clock-to-output would look, and its views judged against the 900 MHz grade's period.
