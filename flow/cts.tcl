@@ -205,7 +205,9 @@ foreach iterm $memory_clocks {
 }
 # MEMORY LATENCY
 # A memory far from its neighbours' leaves comes out late through the long wire. Its buffer is then fed from one
-# level higher in the tree, a level at a time, until it is within 20 ps of the mean latency of its neighbours.
+# level higher in the tree, a level at a time, until it is within 20 ps of the mean latency of its neighbours. The
+# placement estimate prices these single-sink wires up to 190 ps slower than the extraction after routing, so a grade
+# may leave the buffers on their leaves (memory_latency_passes 0).
 proc latency {iterm} {
     get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
@@ -215,7 +217,8 @@ proc mean_latency {registers} {
     expr {[llength $registers] ? $sum / [llength $registers] : 0.0}
 }
 set_propagated_clock [all_clocks]
-for {set pass 0} {$pass < 4} {incr pass} {
+set memory_latency_passes [expr {[info exists memory_latency_passes] ? $memory_latency_passes : 4}]
+for {set pass 0} {$pass < $memory_latency_passes} {incr pass} {
     estimate_parasitics -placement
     set moved 0
     foreach {iterm registers} $memory_neighbours {buffer_iterm buffer} $memory_buffers {
@@ -236,74 +239,6 @@ estimate_parasitics -placement
 foreach {iterm registers} $memory_neighbours {
     puts [format "LATENCY %s/%s %.1f ps, %d neighbours at %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [latency $iterm] [llength $registers] [mean_latency $registers]]
-}
-
-# PORT REGISTER LATENCY
-# The port budgets count from the mean clock arrival at the registers, and the sign-off holds every register on a
-# port path within 5% of the period of that mean. A late port register costs its input path hold buffers and setup.
-# Where a grade sets port_leaf_window, a leaf whose port registers arrive later than that after the mean of every
-# register is fed from one level higher in the tree, a level at a time, never across a clock gate.
-if {[info exists port_leaf_window]} {
-    set input_ports [get_ports {pix_* col_* rec_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-    set output_ports [get_ports {pt_* rec_valid rec_last rec_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-    set port_registers [dict create]
-    foreach port $input_ports {
-        foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-            dict set port_registers [[[sta::sta_to_db_pin [get_property $path endpoint]] getInst] getName] 1
-        }
-    }
-    foreach port $output_ports {
-        foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000 \
-                -unique_paths_to_endpoint] {
-            dict set port_registers [[[sta::sta_to_db_pin [get_property $path startpoint]] getInst] getName] 1
-        }
-    }
-    if {[dict size $port_registers] == 0} { error "PORT no register on a port path" }
-    set register_clocks [all_registers -clock clk_core -clock_pins]
-    if {[llength $register_clocks] == 0} { error "PORT no register clock pins of clk_core" }
-    for {set pass 0} {$pass < 4} {incr pass} {
-        estimate_parasitics -placement
-        set sum 0.0
-        foreach pin $register_clocks { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-        set mean [expr {$sum / [llength $register_clocks]}]
-        set leaves [dict create]
-        foreach name [dict keys $port_registers] {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
-            set net [[$inst findITerm CLK] getNet]
-            set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-            dict lappend leaves [$net getName] $arrival
-        }
-        set moved 0
-        dict for {name arrivals} $leaves {
-            set late [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals] - $mean}]
-            if {$late <= $port_leaf_window} continue
-            set driver [[$block findNet $name] getFirstOutput]
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-            set feed [[[$driver getInst] findITerm A] getNet]
-            set upper_driver [$feed getFirstOutput]
-            if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} continue
-            set upper [[[$upper_driver getInst] findITerm A] getNet]
-            if {[llength [$upper getBTerms]]} continue
-            [[$driver getInst] findITerm A] disconnect
-            [[$driver getInst] findITerm A] connect $upper
-            puts [format "PORT LEAF %s %.1f ps after the mean of %.1f ps, %d port registers, fed from %s" \
-                [[$driver getInst] getName] $late $mean [llength $arrivals] [$upper getName]]
-            incr moved
-        }
-        if {$moved == 0} break
-    }
-    estimate_parasitics -placement
-    set late_most -1e30
-    set early_most 1e30
-    foreach name [dict keys $port_registers] {
-        if {[$block findInst $name] eq "NULL"} continue
-        set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
-        set late_most [expr {max($late_most, $offset)}]
-        set early_most [expr {min($early_most, $offset)}]
-    }
-    puts [format "PORT %d registers on port paths, %+.1f to %+.1f ps about the mean of %.1f ps" \
-        [dict size $port_registers] $early_most $late_most $mean]
 }
 
 global_connect

@@ -19,7 +19,7 @@ DENSE_MAKE = $(MAKE) --no-print-directory BUILD=$(DENSE)/flow LATE=$(DENSE)/late
 
 .PHONY: dense-cases dense-sources dense-synth dense-floorplan dense-place dense-detail dense-finish dense-checks dense-maps \
 	dense-check-floorplan dense-check-floorplan-bad dense-eq dense-signoff dense-try dense-bench dense-picture \
-	dense-ci dense-skew dense-skew-bad dense-groups dense-label-loop dense-label-loop-bad dense-regions signoff-dense
+	dense-ci dense-skew dense-skew-bad dense-groups dense-label-loop dense-label-loop-bad dense-regions dense-tree signoff-dense
 
 # SOURCES
 # The RTL and the bench are copies with their patches applied; the bench reads the cases that the model writes at
@@ -201,6 +201,14 @@ REGIONS_DEF ?= $(DENSE)/flow/place.def
 dense-regions:
 	$(PYTHON) flow/region_density.py $(REGIONS_DEF) $(foreach region,$(DENSE_REGIONS),--region $(region)) \
 		$(if $(filter %final.def,$(REGIONS_DEF)),--routing)
+
+# The clock tree's arrivals at SS by unit, level, clock gate, region and port register on the routed layout (run
+# record "Dense derivative", clock and port skew).
+dense-tree: dense-finish flow/tree_report.tcl
+	OMU_BUILD=$(DENSE)/late OMU_DATABASE=$(DENSE)/late/final.odb OMU_SPEF=$(DENSE)/late/final.spef OMU_SDC=$(DENSE_SDC) \
+		OMU_SETTINGS=$(DENSE_SETTINGS) OMU_REGIONS="$(DENSE_REGIONS)" $(LAYOUT) flow/tree_report.tcl > $(DENSE)/late/tree.log 2>&1 \
+		|| (tail -n 20 $(DENSE)/late/tree.log; exit 1)
+	grep -E '^(FIGURE|ARRIVAL|PORT [0-9])' $(DENSE)/late/tree.log
 
 # Must fail: the same loop with clk_core at 0.9 ns.
 dense-label-loop-bad: dense-finish flow/label_loop.tcl

@@ -25,7 +25,7 @@ $(2)_MAKE = $$(MAKE) --no-print-directory BUILD=$$($(2))/flow LATE=$$($(2))/late
 
 .PHONY: $(1)-sources $(1)-synth $(1)-place $(1)-detail $(1)-finish $(1)-checks $(1)-eq $(1)-signoff $(1)-try $(1)-bench \
 	$(1)-picture $(1)-skew $(1)-skew-bad $(1)-bumps $(1)-groups $(1)-label-loop $(1)-label-loop-bad \
-	$(1)-ci $(10)
+	$(1)-ci $(1)-tree $(10)
 
 # SOURCES
 # The RTL is a copy with the grade's patches applied. A grade with bench patches also gets a copy of the bench with
@@ -98,6 +98,14 @@ $(1)-label-loop-bad: $(1)-finish flow/label_loop.tcl
 	! cmp -s $$($(2)_SDC) $$($(2))/late/func_short.sdc
 	! OMU_SDC=$$($(2))/late/func_short.sdc $$($(2)_LOOP) > $$($(2))/late/label_loop_bad.log 2>&1
 	grep 'LOOP FAIL' $$($(2))/late/label_loop_bad.log
+
+# The clock tree's arrivals at SS by unit, level, clock gate and port register, on the routed layout with its
+# extraction, with the clock skew and the port skew measured as the sign-off measures them.
+$(1)-tree: $(1)-finish flow/tree_report.tcl
+	OMU_BUILD=$$($(2))/late OMU_DATABASE=$$($(2))/late/final.odb OMU_SPEF=$$($(2))/late/final.spef OMU_SDC=$$($(2)_SDC) \
+		OMU_SETTINGS=$$($(2)_SETTINGS) $$(LAYOUT) flow/tree_report.tcl > $$($(2))/late/tree.log 2>&1 \
+		|| (tail -n 20 $$($(2))/late/tree.log; exit 1)
+	grep -E '^(FIGURE|ARRIVAL|PORT [0-9])' $$($(2))/late/tree.log
 
 $(1)-checks: $(1)-finish
 	status=0; \

@@ -5,8 +5,9 @@
 source [file join [file dirname [info script]] grade_900.tcl]
 
 # CLOCK TREE
-# The sign-off holds every register on a port path within 50 ps of the mean clock arrival at 1 ns. On the trial
-# layout the builder clocked the pixel input registers beside the clk_core pin 36.9 ps after the mean, through a
-# branch that runs north and back, and their input paths carried hold buffers that cost the worst setup path.
-# Their leaf is fed from higher up the tree until they are within 15 ps of the mean.
-set port_leaf_window 15.0
+# The sign-off holds every register on a port path within 50 ps of the mean clock arrival at 1 ns. The tree builder
+# balances the registers to within about 18 ps at the tree stage; the memory latency step then hung the memory clock
+# buffers of the trial layout on trunk nets, because the placement estimate read their single-sink wires as late.
+# Seven of them loaded the north-west trunk, under which the pixel input registers beside the clk_core pin came out
+# 36.9 ps after the mean. The memory clock buffers stay on the leaves of the registers that talk to them.
+set memory_latency_passes 0
