@@ -7,7 +7,7 @@ FIX_BASE ?= $(LATE)/final
 FIX_RTL = $(patsubst rtl/%,$(FIX)/rtl/%,$(FROZEN_RTL))
 FIX_PATCHES = eco/fix_reset.patch eco/fix_bench.patch
 
-.PHONY: fix-sources fix-synth fix fix-eq fix-signoff fix-bench-late
+.PHONY: fix-sources fix-synth fix fix-eq fix-signoff fix-bench-late fix-bench-hang
 
 # SOURCES
 $(FIX)/sources.key: $(FROZEN_RTL) $(wildcard tb/*.sv tb/macros/*.sv) $(FIX_PATCHES) FORCE
@@ -85,3 +85,22 @@ fix-eq: $(FIX)/round/final.def $(FIX)/synth/omu.v
 fix-signoff: $(FIX)/round/final.def $(FIX)/synth/omu.v
 	$(MAKE) fix-eq
 	$(SIGNOFF) run signoff/omu_fix.toml --out build/signoff/omu_fix $(SIGNOFF_FLAGS)
+
+# WATCHDOG IN THE RESET SWEEP
+# The reset sweep runs for a time that pclk sets, so the fixed bench's watchdog allows it its planned length at any
+# clk_core period. The unaltered bench runs the sweep at the 1 GHz grade's period and must pass. Must fail: a copy
+# whose first sweep write never comes, which the watchdog must end.
+FIX_HANG ?= build/fix-hang
+fix-bench-hang: $(FIX)/rtl/omu.sv $(CHECKS_BUILD)/cells.v
+	rm -rf $(FIX_HANG) && mkdir -p $(FIX_HANG)/tb
+	cp $(addprefix $(FIX)/tb/,$(FIX_BENCH_FILES)) $(FIX_HANG)/tb/
+	sed -i 's/^    -> sweep_pulse;$$/&\n    if (trial == 0) wait (0);/' $(FIX_HANG)/tb/omu_tb_apb.sv
+	grep -q 'if (trial == 0) wait (0);' $(FIX_HANG)/tb/omu_tb_apb.sv
+	$(FIX_BENCH_RUN) --failed "ERROR" --log $(FIX_HANG)/good.log -- $(SIMULATE_CHECK) omu_tb $(FIX_BENCH_DESIGN) \
+		$(addprefix $(FIX)/tb/,$(FIX_BENCH_FILES)) +test=reset_core +period_ns=1.0
+	grep -E '^reset sweep, fixed contract, clk_core 1.000 ns' $(FIX_HANG)/good.log
+	! $(FIX_BENCH_RUN) --log $(FIX_HANG)/hang.log -- $(SIMULATE_CHECK) omu_tb $(FIX_BENCH_DESIGN) \
+		$(addprefix $(FIX_HANG)/tb/,$(FIX_BENCH_FILES)) +test=reset_core +period_ns=1.0 > $(FIX_HANG)/hang.out 2>&1
+	grep -E '^ERROR watchdog: ' $(FIX_HANG)/hang.log
+	grep -x 'BENCH FAIL' $(FIX_HANG)/hang.log
+

@@ -73,7 +73,17 @@ diff -ru a/tb/omu_tb_apb.sv b/tb/omu_tb_apb.sv
    localparam realtime PIN_CLEARANCE = 0.05;  // rst_core_n changes this far from any clk_core edge
  
    int      sweep_errors_kept = 0;
-@@ -368,6 +370,209 @@
+@@ -332,6 +334,9 @@
+   task automatic reset_sweep(int phases);
+     automatic string contract_name = FIXED_CONTRACT ? "fixed" : "1.0";
+     automatic int trial = 0;
++    // The sweep's length is set by pclk, not by clk_core, so the watchdog allows each of its writes up to 300 ns
++    // at any clk_core period. At 1 ns the 60,000 cycles after the stimulus end before the sweep does.
++    planned_until = longint'(cycle) + longint'(real'((phases + (phases + 1) / 2) * 12) * 300.0 / core_period);
+     sweeping = 1;
+     for (int run = 0; run < 2; run++) begin
+       automatic realtime length = run == 0 ? 3.0 * core_period : 20.0 + 3.0 * core_period + 0.01;
+@@ -368,6 +373,209 @@
      sweeping = 0;
    endtask
  
@@ -283,7 +293,7 @@ diff -ru a/tb/omu_tb_apb.sv b/tb/omu_tb_apb.sv
    initial begin
      presetn = 0;
      idle_bus();
-@@ -467,6 +672,7 @@
+@@ -467,6 +675,7 @@
      if (info[10] != 0) begin
        while (longint'(cycle) < longint'(info[4])) @(negedge pclk);
        reset_sweep(int'(info[10]));
