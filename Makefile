@@ -158,8 +158,9 @@ model-check:
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, so that a run shows all misses. The floorplan check on the altered copy
 # passes here only when it fails on the memory that was turned. The compact derivative builds inside the run's folder;
-# the dense derivative builds in its own, whose sources the sign-off's bench names.
-CI_STEPS = model-check signoff-sources g900-bench fix-bench-late fix-bench-hang detail eq early check-floorplan compact-ci dense-ci g1000-ci
+# the dense derivative and the speed grades build in their own, whose sources the sign-off's bench names. The 1 GHz
+# grade's bench runs the fixed function at 1 ns.
+CI_STEPS = model-check signoff-sources g900-bench g1000-bench fix-bench-late fix-bench-hang detail eq early check-floorplan compact-ci dense-ci g1000-ci
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
