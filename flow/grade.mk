@@ -25,7 +25,7 @@ $(2)_MAKE = $$(MAKE) --no-print-directory BUILD=$$($(2))/flow LATE=$$($(2))/late
 
 .PHONY: $(1)-sources $(1)-synth $(1)-place $(1)-detail $(1)-finish $(1)-checks $(1)-eq $(1)-signoff $(1)-try $(1)-bench \
 	$(1)-picture $(1)-skew $(1)-skew-bad $(1)-bumps $(1)-groups $(1)-label-loop $(1)-label-loop-bad \
-	$(1)-ci $(1)-tree $(10)
+	$(1)-ci $(1)-tree $(1)-maps $(10)
 
 # SOURCES
 # The RTL is a copy with the grade's patches applied. A grade with bench patches also gets a copy of the bench with
@@ -144,6 +144,13 @@ $(1)-bench: $(1)-sources fix-sources
 # The grade through global and detailed placement, held to the floorplan and scan check with the base's pins.
 $(1)-ci: $(1)-detail
 	$$($(2)_MAKE) check-floorplan
+
+# DENSITY AND ROUTING USE MAPS
+# The grade's global placement as a map of standard-cell density over free rows, and its routed layout as a map of
+# the signal layers' use.
+$(1)-maps: $$($(2))/late/final.def flow/density_map.py
+	$$(PYTHON) flow/density_map.py $$($(2))/flow/place.def doc/$(7)_place_density.png --pixels 5 | tee $$($(2))/late/density_place.txt
+	$$(PYTHON) flow/density_map.py $$($(2))/late/final.def doc/$(7)_route_use.png --routing --pixels 5 | tee $$($(2))/late/density_route.txt
 
 # PICTURE
 # doc/$(7)_routed.png is the routed grade, cut down to 900 pixels and 64 colours.

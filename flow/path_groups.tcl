@@ -32,6 +32,7 @@ set groups {
     other             {pin */D}
 }
 set seen [dict create]
+set worst_ends {}
 puts [format "GROUP %-18s %8s %6s %s" group slack ends worst]
 foreach {group pattern} $groups {
     lassign $pattern kind glob
@@ -57,13 +58,35 @@ foreach {group pattern} $groups {
         set slack [get_property $end slack_max]
         if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} continue
         incr count
-        if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_name $name }
+        if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_name $name; set worst_end $end }
     }
     if {$worst eq ""} {
         puts [format "GROUP %-18s %8s %6d -" $group none $count]
     } else {
         puts [format "GROUP %-18s %8.1f %6d %s" $group $worst $count $worst_name]
+        lappend worst_ends $group $worst_end
     }
+}
+
+# THRESHOLDS
+# The flavours of the cells on the worst path of each group.
+foreach {group end} $worst_ends {
+    set path [lindex [find_timing_paths -to $end -path_delay max] 0]
+    if {$path eq ""} { set path [lindex [find_timing_paths -from $end -path_delay max] 0] }
+    if {$path eq ""} { error "VT no path at the worst end of $group" }
+    set flavours [dict create L 0 R 0 SL 0]
+    set seen_cells [dict create]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [dict exists $seen_cells [get_full_name $cell]]} continue
+        dict set seen_cells [get_full_name $cell] 1
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name] -> flavour]} {
+            dict incr flavours $flavour
+        }
+    }
+    puts [format "VT %-18s %3d cells: LVT %3d, RVT %3d, SLVT %3d" $group [dict size $seen_cells] \
+        [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL]]
 }
 # INPUTS
 # Worst setup slack of the paths that start at each group of input ports.
