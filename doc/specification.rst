@@ -605,6 +605,179 @@ report show a stage whose logic misses the period at SLVT, that stage would be r
 grade's copy of the RTL, named with its report, keeping L, the cycle count and every output; the base, the
 fix and the 800 MHz round keep the frozen RTL.
 
+Speed grade at 1 GHz
+--------------------
+
+The 1 GHz grade is the top speed bin, for the fastest belts. It is the fixed block (the frozen RTL with the
+reset fix) implemented again from synthesis with clk_core at 1.0 ns, on the base's die, core and pins, as the
+900 MHz grade is. Function, cycle counts and ports are the fixed block's: open-object capacity 128, the 21
+macros at full size, L = 22 constant and one label decision a cycle with no stall. A profile takes 16,384
+cycles, so the grade runs 61,035 profiles/s. pclk at 10 ns, the shift mode at 10 ns, the port budgets as
+shares of the period, the 38 ps setup and 8 ps hold uncertainty, the 5% derate and the 10% derate on the
+memories' typical views are the base's. SLVT may take up to 32% of the instances and LVT is free. The grade is
+built by the 900 MHz grade's make rules with its own period, constraints patch and settings file
+(``flow/grade_1000.tcl``, which sources the 900 MHz grade's settings).
+
+Budgets at 1 ns
+~~~~~~~~~~~~~~~
+
+The budget of a register-to-register path at SS (0.63 V, 100 C) keeps the items of the 900 MHz grade's table.
+The tree plan below changes where the memory clocks hang, not the builder's skew bound, so the items stay.
+
+.. table:: Cycle budget of a register-to-register path at SS (ps)
+
+   ======================================================== ========== ========== ==========
+   item                                                     770 MHz    900 MHz    1 GHz
+   ======================================================== ========== ========== ==========
+   period                                                   1298.7     1111.1     1000.0
+   setup uncertainty                                        38         38         38
+   skew bound of the tree (``-max_skew``)                   30         30         30
+   derate on the clock paths below their common point       15         15         15
+   clock to QN of a scan flip-flop (SDFHx1, derated)        75         75         75
+   setup of a scan flip-flop                                33         33         33
+   left for logic and wires (derated by 5%)                 1108       920        809
+   ======================================================== ========== ========== ==========
+
+A path into a memory pays the memory's setup of 50 ps in place of the flip-flop's. A path out of a memory
+starts up to 250 ps after the clock (218 to 227 ps clock to output at the typical view, derated 10%), which
+leaves about 634 ps for the logic from a memory read to a register at 1 ns, against 745 ps at 900 MHz. Neither
+figure counts the memories' own clock arrival, which the tree plan below moves.
+
+.. table:: Port budgets at 1.0 ns, counted from the mean clock arrival at the registers (ps)
+
+   ================================ ======= ============== ===========================================
+   ports                            share   external       left inside, after the 38 ps uncertainty
+   ================================ ======= ============== ===========================================
+   ``pix_``, ``col_`` inputs        45%     450            512 to the first register's setup
+   ``pt_``, ``rec_`` outputs        50%     500            462 from the clock edge to the pin
+   ``rec_ready`` input              50%     500            462
+   ``apb_`` (pclk)                  40%     4,000          5,962
+   ``scan_`` in func mode           40%     400            562
+   ================================ ======= ============== ===========================================
+
+The sign-off holds every register on a port path within 5% of the period of the mean arrival at every
+corner, which is 50 ps at 1 ns, against 55.6 ps at 900 MHz and 62.5 ps at 1.25 ns. The budgets count from
+the mean, so a port register that the tree clocks late needs hold delay on its input path and loses setup on
+its output path by the same amount.
+
+Paths at 1 ns
+~~~~~~~~~~~~~
+
+The routed 900 MHz grade of release 1.4, timed at 1 ns with its own extraction and the tree's latencies,
+misses by 64.7 ps, with seven groups short. The trial of the 1 GHz grade then ran the 900 MHz grade's scripts
+unchanged at 1 ns, from synthesis through routing (run record "1 GHz speed grade"). Placements are timed with
+an ideal clock, routed layouts with the tree.
+
+.. table:: Worst setup slack by group of endpoints at SS, 1.0 ns (ps)
+
+   ================================== ============ ============ ============ ============
+   endpoints                          900 MHz      trial,       trial,       trial,
+                                      grade,       global       detailed     routed
+                                      routed       placement    placement
+   ================================== ============ ============ ============ ============
+   ``u_feature`` pipeline stages      -64.7        -313.0       +40.2        +40.2
+   state banks, ``wd_in``             -53.8        +144.8       +138.4       +80.0
+   ``u_feature`` entries and flags    -45.4        +26.6        +79.0        +52.8
+   ``u_label``                        -32.8        +3.3         +56.6        +51.8
+   other registers (``D``)            -32.8        +28.9        +58.3        +17.9
+   peak lanes                         -23.8        +91.2        +114.9       +81.0
+   ``u_centroid``                     -21.8        +52.3        +52.6        +33.6
+   ``u_calib``                        +36.7        +91.0        +88.8        +68.3
+   ``rec_`` ports                     +21.0        +94.2        +133.5       +22.6
+   ``pt_`` ports                      +89.5        +194.6       +152.2       +183.5
+   ``scan_out`` (func mode)           +126.6       not buffered +167.4       +184.1
+   ================================== ============ ============ ============ ============
+
+The groups that the plan names lie as follows:
+
+- Label loop. The decision stays one cycle. On the routed 900 MHz grade at 1 ns the loop among its own
+  registers has +37.2 ps (the redirect update) and the translation into ``window_right`` -32.8 ps, of which
+  68.6 ps is skew against the path: ``u_label.state`` is clocked at 375.7 ps and ``window_right`` at
+  307.1 ps. Synthesized and repaired at 1 ns, the trial's loop has +105.6 ps, the decided label +149.0 ps
+  and ``window_right`` +51.8 ps (``make g1000-label-loop``). Its logic meets with faster cells, so it is not
+  restructured.
+- Redirect update. On a merge, each of the 128 redirect entries compares itself with the loser and takes the
+  survivor in the same cycle. It is the loop's worst path, +105.6 ps in the trial.
+- Feature stage 5. The moment products and sums are carry chains of about 27 cells. They read -313.0 ps at
+  global placement, before repair, and +40.2 ps after repair gives their carry cells LVT and SLVT. No stage
+  is added, so the feature table's read-modify-write order and the record timing stay as they are.
+- State banks' read-modify-write. The write data into ``wd_in`` has +80.0 ps on the routed trial; the read
+  side starts at the memory's derated 250 ps and the banks face their lane's pin channel, so their places
+  stay.
+- Centroid remainder. The divider's remainder steps keep their stages and have +33.6 ps.
+- Ports. The worst path of the routed trial is an input: ``pix_valid`` into ``u_pixel_in.beat_data[22]``
+  with +17.9 ps. That register is the port register with the latest clock (36.9 ps after the mean at SS), so
+  its input path carries hold buffers for the zero minimum input delay and pays them in setup. The outputs
+  ``rec_`` have +22.6 ps. Both follow the tree's port skew, which the tree plan addresses.
+
+No path report shows a stage that misses the period after repair, so there is no RTL change: L stays 22,
+the bench is the fixed contract's bench (see "Bench" below for its watchdog), and no multicycle path is
+added.
+
+Thresholds
+~~~~~~~~~~
+
+Synthesis at 1 ns with every threshold offered gives 64,524 cells (15,087 registers, 36,078 um2), of which
+2,456 are SLVT (3.8%), against 2,258 (3.5%) at 1.1111 ns. Repair after placement, after the tree and at
+global routing swaps thresholds by slack at the grade's period. The routed trial has 4.4% SLVT of 80,960
+standard cells, and the grade as built 6.7% of 84,937, far below the 32% cap (we had expected under 6%). The
+flip-flops stay in LVT as in every level, since a faster flip-flop would buy about 15 ps on every path at the
+cost of the leakage of 15,000 cells, and no group needs it. The path-group report gives the flavours of each
+group's worst path: on the routed grade the label group's worst path has 16 SLVT cells of 21, the feature
+entries' 18 of 24, and the state banks' write data 1 of 19.
+
+Bench
+~~~~~
+
+The grade's bench is the fixed contract's bench. Its reset sweep runs after the stimulus for a time that pclk
+sets, more than 60 us, and the locked bench's watchdog allowed 60,000 clk_core cycles after the stimulus, which
+is 60 us at 1 ns: the first whole sign-off of the grade failed ``reset_core`` on the watchdog alone, inside the
+sweep's second run, with no error of the design. The fixed bench now allows the sweep its planned length at
+any period, up to 300 ns a write, and ``make fix-bench-hang`` shows the watchdog still ending a run whose sweep
+write never comes.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is planned against the port-skew bound of 50 ps. The tree builder's own tree is balanced to within
+about 18 ps on every level of this block. What moved the registers in the trial, and in the dense derivative
+(run record "Dense derivative", clock and port skew), is the memory latency step after it: each memory clock
+buffer starts on the feed of a leaf of the memory's neighbours and moves up one level at a time while the
+memory reads 20 ps late on the placement estimate. That estimate prices the long single-sink memory clock wires
+up to 190 ps slower than the extraction after routing, so the buffers climb onto trunk nets. In the trial seven
+of them hung on the north-west trunk (``clkbuf_3_1__f_clk_core``, ten loads on 321 um of wire), and the pixel
+input registers beside the clk_core pin, seven buffers down that trunk, came out 36.9 ps after the mean: the
+port skew of 37.0 ps at sign-off and the hold buffers that cost the trial's worst setup path.
+
+The grade therefore leaves every memory clock buffer on the leaf of the registers that talk to it
+(``memory_latency_passes`` 0 in the grade's settings). The memories then come out after the registers, by about
+10 to 50 ps on the routed layout, which the hold repair into their inputs pays for with buffers; their setup
+paths have 90 ps or more at 1 ns. A step that fed late port-register leaves from higher up the tree, judged on
+the same placement estimate, was tried and dropped (run record "1 GHz speed grade", second layout). The
+builder's settings (the base's buffers in LVT, ``-max_skew 30``, clusters of 24 within 40 um) stay, because the
+builder's own skew is not what limits the grade.
+
+.. table:: clk_core tree at SS, flow's extraction (ps)
+
+   ============================ ============ ============
+   figure                       trial        grade
+   ============================ ============ ============
+   register arrival, mean       326.4        316.0
+   register spread              49.0         24.6
+   memory clock pins            238 to 334   325 to 368
+   port registers, about mean   -9.8 / +35.6 -12.1 / +8.8
+   ============================ ============ ============
+
+Power, drop and area
+~~~~~~~~~~~~~~~~~~~~
+
+The memories' power follows the clock, so the grade's power at TT is expected about 11% above the 900 MHz
+grade's 118.1 mW, near 131 mW, and the static drop in the same proportion above its 1.84%, near 2.04%, within
+the 3% limit with the base's grid and bumps. The die, core, pins, rows, grid and macro places are the base's. No
+memory moves: the banks face their lanes' pin channels and the label, merge and feature memories stand where
+their data flow ends, and no path report at 1 ns points at a memory's place. The spare clusters follow the
+900 MHz grade's rules.
+
 Compact derivative
 ------------------
 

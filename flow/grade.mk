@@ -21,7 +21,7 @@ $(2)_SETTINGS_SOURCES = $(6)
 $(2)_PERIOD = $(3)
 $(2)_MAKE = $$(MAKE) --no-print-directory BUILD=$$($(2))/flow LATE=$$($(2))/late RTL_FILES="$$($(2)_RTL)" \
 	FUNC_SDC=$$($(2)_SDC) GRADE_SETTINGS=$$($(2)_SETTINGS) SETTINGS_SOURCES="$$($(2)_SETTINGS_SOURCES)" \
-	OUTLINE_DEF=$$(BUILD)/floorplan.def CROSSING_PERIODS=$$($(2)_PERIOD)
+	OUTLINE_DEF=$$(BUILD)/floorplan.def SAME_PINS_DEF=$$(BUILD)/floorplan.def CROSSING_PERIODS=$$($(2)_PERIOD)
 
 .PHONY: $(1)-sources $(1)-synth $(1)-place $(1)-detail $(1)-finish $(1)-checks $(1)-eq $(1)-signoff $(1)-try $(1)-bench \
 	$(1)-picture $(1)-skew $(1)-skew-bad $(1)-bumps $(1)-groups $(1)-label-loop $(1)-label-loop-bad \
@@ -85,7 +85,8 @@ $(1)-skew-bad: $(1)-finish flow/crossing_skew.tcl
 	grep -E '^SKEW (slow|fast) .*skew' $$($(2))/late/skew_bad.log
 	grep -q 'SKEW the two crossings differ' $$($(2))/late/skew_bad.log
 
-# The labeling unit's decision loop at the grade's period, and a copy at 0.9 times it that must fail.
+# The labeling unit's decision loop at the grade's period, and a copy at 0.8 times it in which the loop among its own
+# registers must fail, not only a path into them.
 $(2)_LOOP = OMU_BUILD=$$($(2))/late OMU_DATABASE=$$($(2))/late/final.odb OMU_SPEF=$$($(2))/late/final.spef \
 	OMU_SETTINGS=$$($(2)_SETTINGS) $$(LAYOUT) flow/label_loop.tcl
 
@@ -94,10 +95,11 @@ $(1)-label-loop: $(1)-finish flow/label_loop.tcl
 	grep '^LOOP' $$($(2))/late/label_loop.log
 
 $(1)-label-loop-bad: $(1)-finish flow/label_loop.tcl
-	sed 's/^set core_period $(3)$$$$/set core_period $$(shell awk "BEGIN { printf \"%.1f\", $(3) * 0.9 }")/' $$($(2)_SDC) > $$($(2))/late/func_short.sdc
+	sed 's/^set core_period $(3)$$$$/set core_period $$(shell awk "BEGIN { printf \"%.1f\", $(3) * 0.8 }")/' $$($(2)_SDC) > $$($(2))/late/func_short.sdc
 	! cmp -s $$($(2)_SDC) $$($(2))/late/func_short.sdc
 	! OMU_SDC=$$($(2))/late/func_short.sdc $$($(2)_LOOP) > $$($(2))/late/label_loop_bad.log 2>&1
 	grep 'LOOP FAIL' $$($(2))/late/label_loop_bad.log
+	grep -E '^LOOP loop +slack +-[0-9.]+ ps' $$($(2))/late/label_loop_bad.log
 
 # The clock tree's arrivals at SS by unit, level, clock gate and port register, on the routed layout with its
 # extraction, with the clock skew and the port skew measured as the sign-off measures them.
@@ -141,9 +143,13 @@ $(1)-bench: $(1)-sources fix-sources
 	$$(SIGNOFF) run signoff/$(7).toml --only design,bench --out $$(BUILD)/signoff-$(1)-bench
 
 # CONTINUOUS INTEGRATION
-# The grade through global and detailed placement, held to the floorplan and scan check with the base's pins.
+# The grade through global and detailed placement, held to the floorplan and scan check with the base's die, rows
+# and pins, good and altered.
 $(1)-ci: $(1)-detail
 	$$($(2)_MAKE) check-floorplan
+	! $$($(2)_MAKE) check-floorplan-bad > $$($(2))/check-floorplan-bad.log 2>&1
+	grep -q '^FAIL pin .* the reference has it on' $$($(2))/check-floorplan-bad.log
+	test $$$$(grep -c '^FAIL cluster .* lacks' $$($(2))/check-floorplan-bad.log) -eq 2
 
 # DENSITY AND ROUTING USE MAPS
 # The grade's global placement as a map of standard-cell density over free rows, and its routed layout as a map of

@@ -181,8 +181,8 @@ layout), and from their routing logs and own checks:
 The dense derivative's setup is better than the compact derivative's because the compact derivative's worst
 path now runs from ``pix_sop``, whose budget the hold fix reads on the estimated wires, where the dense
 layout's worst stays on the feature pipeline's stage 5. Its clock skew and port skew are twice the compact
-derivative's, within the bound of 62.5 ps on the port registers. The power rises by 2.8 mW, of which the
-memories' estimates take none.
+derivative's, within the bound of 62.5 ps on the port registers (see "Clock and port skew" below). The power
+rises by 2.8 mW, of which the memories' estimates take none.
 
 ``make dense-maps`` draws the global placement's density (``doc/omu_dense_place_density.png``) and the
 routed layout's signal-layer use (``doc/omu_dense_route_use.png``): 0.2% of the area lies in tiles above 70%
@@ -190,6 +190,74 @@ use and none above 80%. The routed layout (``make dense-picture``):
 
 .. image:: ../doc/omu_dense_routed.png
    :width: 600
+
+Clock and port skew
+-------------------
+
+The dense derivative's clk_core tree slopes from west to east, and the compact derivative's does not. At SS on
+the sign-off's extraction, the 2,790 registers west of x = 50 um are clocked at 331.7 ps on average and the
+12,630 east of x = 100 um at 309.4 ps, against 314.6 and 318.1 ps in the compact derivative. The labeling and
+feature units hold 74% of the registers and lie in the east, so they set the mean of 314.4 ps. The latest port
+registers are the pixel input's ``profile_number[9]`` to ``[15]`` at the north end of the result channel
+(x 71 to 76 um, y 184 to 198 um), seven buffers down on two free leaves. They arrive at 369.1 ps, which gives the
+54.7 ps of port skew. The earliest are the labeling unit's ``east_*`` output registers behind ``window_gate``,
+at 298.9 ps.
+
+The tree builder is not the cause. With the 22 memory clock buffers taken off the tree-stage database, the
+registers spread over 17.6 ps in the dense layout and 17.3 ps in the compact one, and the port skew is 7.7 and
+7.1 ps on the placement estimate. The skew comes from the memory latency step of the tree script. It hangs each
+memory clock buffer on the feed of a leaf of the memory's neighbours and moves it one level up at a time while
+the memory reads 20 ps or more late on the placement estimate. That estimate prices the long single-sink memory
+clock wires far too slow: the second colour bank's pin lies 268 um from its buffer and read 163 ps after the
+register mean at the tree stage, but is 29 ps before it on the routed layout. In the dense layout the step made
+33 moves and left 8 of the 22 buffers on trunk nets at levels 2 to 4. Seven hang on the west trunk
+(``clkbuf_leaf_1_clk_core`` and ``clkbuf_leaf_3_clk_core``, above 3,806 and 1,414 registers), whose extra load and
+wire delay every register below them. In the compact layout 27 moves left one buffer at level 3 and the rest at
+levels 5 to 7, above at most 1,206 registers. The dense tree is one level shallower, and its level-2 net drives
+six loads over 305 um where the compact layout's drives two over 146 um, so each move lands on a longer net that
+feeds more registers.
+
+The added registers do not make the extremes. Of the 2,560, 2,453 lie in the east region, the corridor and the
+feature channel, and all arrive between 302.7 and 313.7 ps. The 485 labeling and feature registers in the
+result channel ride their units' gated branches and arrive at 305 to 309 ps.
+
+.. table:: Clock tree of the two derivatives at SS
+
+   ============================================== ======================= =======================
+   figure                                         compact derivative      dense derivative
+   ============================================== ======================= =======================
+   clock skew, sign-off                           36.9 ps                 70.2 ps
+   port skew SS / TT / FF, sign-off               20.2 / 14.0 / 10.2 ps   54.7 / 43.5 / 37.4 ps
+   clk_core registers, mean arrival               15,004, 317.4 ps        17,564, 314.4 ps
+   west of 50 um / east of 100 um, mean           314.6 / 318.1 ps        331.7 / 309.4 ps
+   port registers, earliest and latest            310.4 and 337.6 ps      298.9 and 369.1 ps
+   tree buffers, clock gates, leaf nets           857, 10, 721            946, 10, 823
+   routed clock wire                              25,057 um               28,230 um
+   memory buffer moves, buffers on levels 2 to 4  27, 1                   33, 8
+   tree stage clock skew, as built / buffers off  40.0 / 17.3 ps          57.4 / 17.6 ps
+   tree stage port skew, as built / buffers off   24.8 / 7.1 ps           46.7 / 7.7 ps
+   ============================================== ======================= =======================
+
+Both layouts were rebuilt from commit ``2e068cc`` with ``THREADS=4`` (``make dense-finish``, ``make
+compact-finish``) and gave the released DEFs (``22e2534``, ``8d8842a``). The sign-off rows come from
+``signoff run signoff/omu_dense.toml --only clocks`` and the same for the compact derivative on those layouts.
+The other rows come from ``make dense-tree`` (``flow/tree_report.tcl``) on the routed databases with the flow's
+own extraction, which differs from the sign-off's by up to 5 ps at a register, and the tree-stage rows from the
+same script on the tree-stage database with estimated wires and the memory buffers disconnected
+(``OMU_WITHOUT_MEMORY_BUFFERS=1``, nothing written). Lines from the dense layout:
+
+.. code-block:: text
+
+   FIGURE clock skew 67.8 ps, port skew 51.5 ps, bound 62.5 ps (5% of 1250.0 ps)
+   BRANCH clkbuf_leaf_1_clk_core  BUFx12 at  62.7 103.3 um  out 165.2 ps   8 loads 247.3 um   3806 registers 317.6 to 364.7 mean 331.9
+   MEMORY u_color_buf.g_bank[1].line_bank.macro/clk  284.7 ps  memory_clock_buffer_10 fed from clkbuf_leaf_0_clk_core (level 2, 6 loads, 305.5 um wire, 17564 registers below), 155.2 um from it, 268.2 um to the pin
+   PORT LATE    364.6 ps u_pixel_in.profile_number\[15\]$_SDFFE_PP0P_/CLK  u_pixel_in  at 75.8 191.0 um  level 7  gate none  leaf clknet_leaf_16_clk_core (23 sinks, 25.9 um wire)
+   WITHOUT memory buffers: registers 299.2 to 316.8 ps, mean 305.6, clock skew 17.6 ps, port registers 301.4 to 313.3 ps, port skew 7.7 ps
+
+The dense derivative stays as released. The 1 GHz grade leaves the memory clock buffers on their neighbours'
+leaves (run record "1 GHz speed grade"). No dense layout was built with the memory step changed, so the effect
+of that on the dense derivative's hold into the memories, which their early clocks help, is not known. Only
+rising edges at SS were read by the script; the pclk tree and shift mode were not looked at.
 
 Not run or not measured: a placement region or blockage for the feature unit (review D2), the crossing bench
 below the six-pclk spacing of core resets, the grid at other activities than the workload's, timing at RC

@@ -65,3 +65,14 @@ release_1_4,release run of the 800 MHz round on the fixed base,26.51,0,8.91,0,0,
 release_1_4,release run of the 900 MHz grade,53.32,0,9.52,0,0,39021,9cc34e2,make signoff SIGNOFF_FLAGS=--release
 release_1_4,release run of the compact derivative (hold fix),32.08,0,11.00,0,0,38978.1,9cc34e2,make signoff SIGNOFF_FLAGS=--release
 release_1_4,release run of the dense derivative,62.51,0,7.12,0 (4 M6 edges at reduced capacity),0,41184.2,9cc34e2,make signoff SIGNOFF_FLAGS=--release
+grade_1000,900 MHz grade of release 1.4 timed at 1.0 ns (routed; tree and own extraction),-64.66,-6630.15,not run,0,0,,2e068cc (work tree),make g1000-groups G1000_STAGE=final on the 900 MHz grade's database
+grade_1000,trial synthesis at 1.0 ns (own estimate),5,,not run,,,36078.1,0e281ad,make g1000-synth
+grade_1000,trial global placement,-312.96,-1378.91,not run,,not routed,,0e281ad,make g1000-groups G1000_STAGE=place
+grade_1000,trial detailed placement,40.22,0,not run,,not routed,,0e281ad,make g1000-groups G1000_STAGE=detail
+grade_1000,trial routed (own extraction),17.92,0,9.66,2 (one M5 edge),0,,0e281ad,make g1000-finish
+grade_1000,trial partial sign-off (slack electrical clocks),19.40,0,9.38,2 (one M5 edge),0,,0e281ad,make g1000-try
+grade_1000,second layout routed (port-register leaves fed from higher up; dropped),22.91,0,3.20,,0,,7b0e1a4,make g1000-finish
+grade_1000,third layout routed (memory clock buffers on their leaves),22.29,0,6.67,0,0,,e2dfa55,make g1000-finish
+grade_1000,third layout partial sign-off (slack electrical clocks),31.94,0,9.15,0,0,,e2dfa55,make g1000-try
+grade_1000,first whole sign-off (bench watchdog in the reset sweep; stopped),,,,0,,,e2dfa55 (work tree),signoff run signoff/omu_1000.toml --record
+grade_1000,sign-off with --record (third layout),31.94,0,9.15,0,0,,2f09c40 (work tree),signoff run signoff/omu_1000.toml --record

@@ -15,6 +15,23 @@ omu,setup_slack_ns,0.053133
 omu,synth_cells,63190
 omu,timed_endpoints,64036
 omu,wire_length_um,587634
+omu_1000,bench_point_latency,22
+omu_1000,bench_profile_cycles,16384
+omu_1000,cell_area_um2,12296.7
+omu_1000,core_area_um2,69124.2
+omu_1000,die_area_um2,71424.2
+omu_1000,excepted_endpoints,308
+omu_1000,exceptions,18
+omu_1000,hold_slack_ns,0.009151
+omu_1000,max_delays_ns,11
+omu_1000,period_ns,1
+omu_1000,point_latency_spread,0
+omu_1000,power_mw,126.108
+omu_1000,profiles_per_s,61035.2
+omu_1000,setup_slack_ns,0.031941
+omu_1000,synth_cells,64503
+omu_1000,timed_endpoints,64042
+omu_1000,wire_length_um,599165
 omu_900,bench_point_latency,22
 omu_900,bench_profile_cycles,16384
 omu_900,cell_area_um2,11912.2
