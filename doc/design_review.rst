@@ -298,3 +298,62 @@ from 11,091.7 + 27,108.6 + 201.1 um2 over 52,520 um2; the unit growth and the 1,
 +194.9 ps; the worst setup +63.7 ps at SS on stage 5 in the flow's timing; router and antenna markers 0; spare
 clusters within 15 um of their centers and the farthest logic 29.1 um away on the routed layout; SLVT 2.8%; the
 idle window's 2,628 cycles and the 191 merges of the merges case.
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan of "Speed grade at 1 GHz", the grade's settings, make rules, constraints and sign-off configuration,
+and the three routed layouts of the grade were read against the grade's targets by a reviewer with no part in
+them, who measured the layouts with the project's own scripts and read-only timing runs (work tree on top of
+commit ``e2dfa55``). The grade's whole sign-off had not run yet.
+
+.. table::
+
+   === ======== ========================================================== ========================================== =========================
+   id  severity failing case                                               fix                                        covered by
+   === ======== ========================================================== ========================================== =========================
+   H1  medium   The tree change costs hold buffers that the plan did not   The count is given in the plan and the     run record "1 GHz speed
+                state: 11,557 after the tree against the trial's 7,452,    run record; the repair on better-priced    grade"; README known
+                14,159 left in the routed netlist against 10,232, most of  memory clocks was not tried and stays a    weaknesses
+                them on memory inputs; the tree stage reads the memory     weakness
+                clocks 14 to 135 ps late on the placement estimate
+   H2  medium   Hold at FF, +9.2 ps, now ends on a colour bank's write     The hold figures by corner are in the      sign-off ``slack``
+                data, whose view is typical only, and 12 memory inputs     plan and the run record; the path is not
+                are under 20 ps; the flow's routed hold fell to +6.7 ps    changed
+   H3  low      SLVT 6.7% against the plan's "under 6%"                    The plan gives the measured share          ``g1000-checks`` (VT)
+   H4  low      The budget text contradicted its table (the tree plan      Corrected: the items stay, 634 and 745 ps  the specification
+                changes no skew item), the memory read budget was given    from a memory read to a register, 2.04%
+                memory to memory (617 ps) where the 900 MHz section gives  scaled drop, and the memories' clock
+                memory to register, and the scaled drop read 2.1%          lateness stated in the tree plan
+   H5  low      Seven groups of the 900 MHz grade miss at 1 ns, not five;  Corrected in the specification, each       the specification
+                the memory setup of "90 ps or more" is 89.3 ps by the      figure with its run
+                flow's timer; the 18 ps balance was the derivatives';
+                two memory buffers are fed from the nearest free leaf
+   H6  medium   The plan gave only the trial's routed figures, and the     The plan's table and the run record carry  ``g1000-checks`` and
+                label loop and skew logs in the grade's folder were the    the grade's own figures; the checks run    ``make g1000-groups``;
+                trial's                                                    again on the signed-off layout in          ``g1000-checks`` in
+                                                                           ``make signoff``                           ``make signoff``
+   H7  medium   The label loop's must-fail copy at 0.9 times the period    The copy runs at 0.8 times the period and  ``g1000-label-loop-bad``
+                failed only on a path into ``window_right``; the loop      must show the loop itself negative (-87.1  and ``g900-label-loop-
+                among its own registers stayed at +12.9 ps                 ps on the grade)                           bad``
+   H8  medium   The grade's floorplan check compared no pin with the       The grades' checks take the base's         ``g1000-ci`` (good and
+                base's: an altered copy with a moved, swapped and          floorplan as the pin reference, and CI     altered),
+                re-layered pin passed                                      runs the altered copy, which must fail on  ``g1000-checks``
+                                                                           a pin
+   H9  medium   ``flow/cts.tcl`` changed, so every level reruns from its   The release run rebuilds every level from  ``make signoff`` of
+                tree; nothing yet showed the other DEFs unchanged          a clean checkout and compares the DEFs     release 1.5
+   H10 medium   The plan called the bench unchanged, but the fixed bench's The plan describes the change; every level ``make signoff`` of
+                watchdog was changed for 1 ns, which the fix, the round,   that names the fixed bench runs it again   release 1.5,
+                the 900 MHz grade and the derivatives share                in the release run                         ``fix-bench-hang``
+   H11 low      The memories' lateness (9 to 52 ps after the register      Not bounded; listed as a weakness          README known weaknesses
+                mean) is bounded by no check
+   H12 low      Power and drop rested on scaling; a vectorless estimate    The sign-off's figures are quoted:         sign-off ``power`` and
+                read +14.5% on the 900 MHz grade                           126.1 mW (+6.8%) and 2.01%                 ``ir``
+   H13 low      Port skew at TT and FF, shift mode, spares reach, scan     Given in the run record from the whole     run record "1 GHz speed
+                shift and the crossing bench had no figure for the grade   sign-off and the grade's checks            grade"
+   === ======== ========================================================== ========================================== =========================
+
+Held, by the reviewer's measurements: the register, port and skew budgets and 61,035.2 profiles/s recompute
+as stated; the grade's RTL copy equals the 900 MHz grade's; every flip-flop is LVT; setup out of the memories
+is 490 ps or more at SS; the grade's layout passes the floorplan and scan check with the base's pins (spares 59
+clusters, farthest logic 32.9 um); port skew 10.4, 9.7 and 9.8 ps at SS, TT and FF.

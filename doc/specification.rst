@@ -665,28 +665,29 @@ Paths at 1 ns
 
 The routed 900 MHz grade of release 1.4, timed at 1 ns with its own extraction and the tree's latencies,
 misses by 64.7 ps, with seven groups short. The trial of the 1 GHz grade then ran the 900 MHz grade's scripts
-unchanged at 1 ns, from synthesis through routing (run record "1 GHz speed grade"). Placements are timed with
-an ideal clock, routed layouts with the tree.
+unchanged at 1 ns, from synthesis through routing (run record "1 GHz speed grade"), and the last column is the
+grade as signed off, the third layout of the tree plan below. Placements are timed with an ideal clock, routed
+layouts with the tree.
 
 .. table:: Worst setup slack by group of endpoints at SS, 1.0 ns (ps)
 
-   ================================== ============ ============ ============ ============
-   endpoints                          900 MHz      trial,       trial,       trial,
-                                      grade,       global       detailed     routed
+   ================================== ============ ============ ============ ============ ============
+   endpoints                          900 MHz      trial,       trial,       trial,       grade,
+                                      grade,       global       detailed     routed       routed
                                       routed       placement    placement
-   ================================== ============ ============ ============ ============
-   ``u_feature`` pipeline stages      -64.7        -313.0       +40.2        +40.2
-   state banks, ``wd_in``             -53.8        +144.8       +138.4       +80.0
-   ``u_feature`` entries and flags    -45.4        +26.6        +79.0        +52.8
-   ``u_label``                        -32.8        +3.3         +56.6        +51.8
-   other registers (``D``)            -32.8        +28.9        +58.3        +17.9
-   peak lanes                         -23.8        +91.2        +114.9       +81.0
-   ``u_centroid``                     -21.8        +52.3        +52.6        +33.6
-   ``u_calib``                        +36.7        +91.0        +88.8        +68.3
-   ``rec_`` ports                     +21.0        +94.2        +133.5       +22.6
-   ``pt_`` ports                      +89.5        +194.6       +152.2       +183.5
-   ``scan_out`` (func mode)           +126.6       not buffered +167.4       +184.1
-   ================================== ============ ============ ============ ============
+   ================================== ============ ============ ============ ============ ============
+   ``u_feature`` pipeline stages      -64.7        -313.0       +40.2        +40.2        +32.6
+   state banks, ``wd_in``             -53.8        +144.8       +138.4       +80.0        +89.3
+   ``u_feature`` entries and flags    -45.4        +26.6        +79.0        +52.8        +68.2
+   ``u_label``                        -32.8        +3.3         +56.6        +51.8        +63.9
+   other registers (``D``)            -32.8        +28.9        +58.3        +17.9        +22.3
+   peak lanes                         -23.8        +91.2        +114.9       +81.0        +81.5
+   ``u_centroid``                     -21.8        +52.3        +52.6        +33.6        +124.0
+   ``u_calib``                        +36.7        +91.0        +88.8        +68.3        +110.8
+   ``rec_`` ports                     +21.0        +94.2        +133.5       +22.6        +32.7
+   ``pt_`` ports                      +89.5        +194.6       +152.2       +183.5       +197.2
+   ``scan_out`` (func mode)           +126.6       not buffered +167.4       +184.1       +189.0
+   ================================== ============ ============ ============ ============ ============
 
 The groups that the plan names lie as follows:
 
@@ -694,8 +695,8 @@ The groups that the plan names lie as follows:
   registers has +37.2 ps (the redirect update) and the translation into ``window_right`` -32.8 ps, of which
   68.6 ps is skew against the path: ``u_label.state`` is clocked at 375.7 ps and ``window_right`` at
   307.1 ps. Synthesized and repaired at 1 ns, the trial's loop has +105.6 ps, the decided label +149.0 ps
-  and ``window_right`` +51.8 ps (``make g1000-label-loop``). Its logic meets with faster cells, so it is not
-  restructured.
+  and ``window_right`` +51.8 ps (``make g1000-label-loop``), and the grade's +112.9, +221.6 and +63.9 ps.
+  Its logic meets with faster cells, so it is not restructured.
 - Redirect update. On a merge, each of the 128 redirect entries compares itself with the loser and takes the
   survivor in the same cycle. It is the loop's worst path, +105.6 ps in the trial.
 - Feature stage 5. The moment products and sums are carry chains of about 27 cells. They read -313.0 ps at
@@ -708,7 +709,8 @@ The groups that the plan names lie as follows:
 - Ports. The worst path of the routed trial is an input: ``pix_valid`` into ``u_pixel_in.beat_data[22]``
   with +17.9 ps. That register is the port register with the latest clock (36.9 ps after the mean at SS), so
   its input path carries hold buffers for the zero minimum input delay and pays them in setup. The outputs
-  ``rec_`` have +22.6 ps. Both follow the tree's port skew, which the tree plan addresses.
+  ``rec_`` have +22.6 ps. Both follow the tree's port skew, which the tree plan addresses; in the grade they
+  have +22.3 and +32.7 ps.
 
 No path report shows a stage that misses the period after repair, so there is no RTL change: L stays 22,
 the bench is the fixed contract's bench (see "Bench" below for its watchdog), and no multicycle path is
@@ -739,20 +741,25 @@ write never comes.
 Clock tree
 ~~~~~~~~~~
 
-The tree is planned against the port-skew bound of 50 ps. The tree builder's own tree is balanced to within
-about 18 ps on every level of this block. What moved the registers in the trial, and in the dense derivative
+The tree is planned against the port-skew bound of 50 ps. The tree builder's own tree is balanced: 16.3 ps
+over the registers at this grade's tree stage, and 17.3 and 17.6 ps in the compact and dense derivatives with
+the memory buffers taken off. What moved the registers in the trial, and in the dense derivative
 (run record "Dense derivative", clock and port skew), is the memory latency step after it: each memory clock
 buffer starts on the feed of a leaf of the memory's neighbours and moves up one level at a time while the
 memory reads 20 ps late on the placement estimate. That estimate prices the long single-sink memory clock wires
 up to 190 ps slower than the extraction after routing, so the buffers climb onto trunk nets. In the trial seven
 of them hung on the north-west trunk (``clkbuf_3_1__f_clk_core``, ten loads on 321 um of wire), and the pixel
-input registers beside the clk_core pin, seven buffers down that trunk, came out 36.9 ps after the mean: the
-port skew of 37.0 ps at sign-off and the hold buffers that cost the trial's worst setup path.
+input registers beside the clk_core pin, seven buffers down that trunk, came out 37.0 ps after the mean at
+sign-off, the port skew of the trial, and the hold buffers that cost the trial's worst setup path.
 
-The grade therefore leaves every memory clock buffer on the leaf of the registers that talk to it
-(``memory_latency_passes`` 0 in the grade's settings). The memories then come out after the registers, by about
-10 to 50 ps on the routed layout, which the hold repair into their inputs pays for with buffers; their setup
-paths have 90 ps or more at 1 ns. A step that fed late port-register leaves from higher up the tree, judged on
+The grade therefore leaves every memory clock buffer where the tree script first hangs it, on the leaf of the
+registers that talk to it, or on the nearest free leaf where those sit behind a clock gate (two state banks of
+lane 0, fed 87 and 134 um away), with ``memory_latency_passes`` 0 in the grade's settings. The memories then
+come out after the registers, by 9 to 52 ps on the routed layout. The hold repair after the tree reads them
+14 to 135 ps late on the placement estimate and pays with about 4,000 more hold buffers than the trial (14,403
+in all against about 10,300), most of them on memory inputs. Paths into the memories keep 89 ps or more of setup
+at SS by the flow's timer (104.9 ps by the sign-off's), and their hold at FF is the grade's thinnest, +9.2 ps
+into a colour bank's write data at sign-off. A step that fed late port-register leaves from higher up the tree, judged on
 the same placement estimate, was tried and dropped (run record "1 GHz speed grade", second layout). The
 builder's settings (the base's buffers in LVT, ``-max_skew 30``, clusters of 24 within 40 um) stay, because the
 builder's own skew is not what limits the grade.
