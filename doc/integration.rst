@@ -3,7 +3,7 @@ Integration notes
 
 The OMU is one hard block, instantiated four times in the vision SoC, one per laser camera. Each copy is
 placed with its west edge towards the sensor receiver and its east edge towards the ejector scheduler.
-Five layouts of the block are handed over, each as the same set of views. The first is the base, closed at
+Six layouts of the block are handed over, each as the same set of views. The first is the base, closed at
 1.2987 ns, with the metal-only fix of the core reset made from its spare cells. The second is the 800 MHz
 round on it, which swaps thresholds to reach 1.25 ns without moving a cell or a wire. The third is the
 900 MHz speed grade, a layout of its own at 1.1111 ns with the same function, die and pins, which takes the
@@ -11,7 +11,8 @@ same place in the SoC's floorplan as the other two. The fourth is the compact de
 at 1.25 ns with the same function and ports on a die 23.7% smaller, whose outline and pin places are its own
 (section "Compact derivative" below). The fifth is the dense derivative, a layout of its own at 1.25 ns with
 192 labels in place of 128 in the compact derivative's outline and pins, a drop-in for it (section "Dense
-derivative" below).
+derivative" below). The sixth is the 1 GHz speed grade, a layout of its own at 1.0 ns with the same function,
+die and pins as the base and the 900 MHz grade (section "1 GHz speed grade" below).
 
 Clocks
 ------
@@ -22,8 +23,8 @@ Clocks
    clock      pin (edge)   period                                    notes
    ========== ============ ========================================= ==========================================
    clk_core   west         1.2987 ns base, 1.25 ns after the ECO     all datapaths; the tree starts at the pin
-                           and in the compact derivative, 1.1111 ns
-                           speed grade
+                           and in the derivatives, 1.1111 ns and
+                           1.0 ns speed grades
    pclk       south        10 ns                                     APB; asynchronous to clk_core
    ========== ============ ========================================= ==========================================
 
@@ -35,7 +36,8 @@ jitter or skew at the pin beyond that must be covered by the SoC's own margins. 
 minimum pulse width and the minimum period at each clock pin, and the view check of ``make views`` fails
 when a view's minimum period exceeds its layout's clock period. The grade's views are the only ones that
 allow clk_core at 1.1111 ns (they state 1,064.7 ps at SS); the base's views need 1,252.6 ps at SS and the
-800 MHz round's 1,230.0 ps, so the SoC must take the grade's layout for a 900 MHz part.
+800 MHz round's 1,230.0 ps, so the SoC must take the grade's layout for a 900 MHz part. Only the 1 GHz
+grade's views allow clk_core at 1.0 ns (967.4 ps at SS).
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The two clocks are never timed against each
 other. Every crossing goes through a two-flop synchronizer or is held stable by a handshake, and carries a
@@ -92,7 +94,8 @@ In the release runs of 1.1 (run record "Release runs of the base and the ECO", s
 block took 1.63% (11.4 mV) on its worst rail at 770 MHz, with and without the fix, and 1.68% (11.8 mV) at
 800 MHz. The 900 MHz grade took 1.84% (12.9 mV) in its record run (run record "900 MHz speed grade"), and the
 compact derivative 1.93% (13.5 mV) from 20 bumps a rail on its smaller grid (run record "Compact derivative"),
-and the dense derivative 1.92% (13.4 mV) on the same grid (run record "Dense derivative").
+and the dense derivative 1.92% (13.4 mV) on the same grid (run record "Dense derivative"). The 1 GHz grade,
+on the base's grid and bumps, took 2.01% (14.0 mV) in its record run (run record "1 GHz speed grade").
 All are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
 block's, so the SoC must keep its share within what remains of the chip's budget after the block's 3%.
 
@@ -116,7 +119,8 @@ above, and 97.1 mW at 800 MHz. The views are the platform's stand-ins, not chara
 both parts are estimates. Because the two parts may describe the same power twice, the memories' share, the
 block's total (108.4 mW for the base, 108.4 mW with the fix, 110.7 mW after the 800 MHz round and
 118.1 mW for the 900 MHz grade, with 103.0 mW in its memories, 110.8 mW for the compact derivative and
-113.6 mW for the dense derivative, each with 97.2 mW in its memories, all at TT) and the drops above, which the same currents drive, most likely err high.
+113.6 mW for the dense derivative, each with 97.2 mW in its memories, and 126.1 mW for the 1 GHz grade, with
+109.0 mW in its memories, all at TT) and the drops above, which the same currents drive, most likely err high.
 
 Test
 ----
@@ -268,15 +272,31 @@ estimate). Its spare clusters (43, 774 cells) are its own. Its timing views diff
 derivative's (section "Views" below), so the SoC balances its tree to the dense derivative's own views when it
 takes it.
 
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is the top speed bin, for the fastest belts. It takes the same place in the SoC's floorplan as
+the base and the 900 MHz grade: the die, core, rows and every pin are the base's, and the sign-off holds its
+routed layout to the base's pins and outline. Its function, ports, registers, resets, test and power rules
+are the fixed block's, and so are the cycle counts: L = 22 at every point, 16,384 cycles a profile, so
+61,035 profiles/s at 1 GHz. The port budgets are the base's shares of the period (450 ps for the west
+inputs, 500 ps for the east outputs and ``rec_ready`` at 1 ns), counted from the mean clock arrival, and the
+registers on port paths lie within 10.4 ps of that mean at SS (bound 50 ps). 6.7% of its standard cells are
+SLVT (cap 32%), which raises its leakage little (2.83 mW at TT against 2.79 mW in the 900 MHz grade). Its
+memories are clocked 9 to 52 ps after its registers, and the hold into them at FF is its thinnest margin
+(+9.2 ps at sign-off). Its 59 spare clusters (1,062 cells) are its own. Its timing views differ from the
+other layouts' (section "Views" below), so the SoC balances its tree to the 1 GHz grade's own views when it
+takes it.
+
 Views
 -----
 
-``make views`` writes the views of the five hand-off layouts: the base with the metal-only fix, signed off
+``make views`` writes the views of the six hand-off layouts: the base with the metal-only fix, signed off
 at 770 MHz, into ``build/fix/views``, the 800 MHz round on it into ``build/eco/views``, the 900 MHz grade
-into ``build/g900/views``, the compact derivative into ``build/compact/views`` and the dense derivative into
-``build/dense/views`` (``FIX``, ``ECO``, ``G900``, ``COMPACT`` and ``DENSE`` on the command line move them).
-``make views-fix``, ``make views-eco``, ``make views-900``, ``make views-compact`` and ``make views-dense``
-build one set alone. The base
+into ``build/g900/views``, the 1 GHz grade into ``build/g1000/views``, the compact derivative into
+``build/compact/views`` and the dense derivative into ``build/dense/views`` (``FIX``, ``ECO``, ``G900``,
+``G1000``, ``COMPACT`` and ``DENSE`` on the command line move them). ``make views-fix``, ``make views-eco``,
+``make views-900``, ``make views-1000``, ``make views-compact`` and ``make views-dense`` build one set alone. The base
 without the fix is an intermediate database and gets no views. The views are taken from the routed
 databases as they stand and never rebuild them. A set is written again when the content of its database,
 its constraints or the view script changes. Each Liberty view is written in a session of its own, one make
@@ -287,7 +307,10 @@ their own at SS.
 The grade's views differ from the base's in their timing, since it is a layout of its own. Its clk_core
 tree delay is 358.4 ps at SS (base with the fix 378.2 ps), 265.7 ps at TT (277.2) and 216.1 ps at FF
 (220.4), its pclk tree delay 102.7 ps at SS (73.3), and ``rec_valid`` leaves 543.2 ps after clk_core at SS
-into 10 fF (550.8). The SoC balances its tree to the grade's own views when it takes the grade.
+into 10 fF (550.8). The SoC balances its tree to the grade's own views when it takes the grade. The 1 GHz
+grade's clk_core tree delay is 357.4 ps at SS, 271.0 ps at TT and 221.9 ps at FF, its pclk tree delay
+70.2 ps at SS, ``rec_valid`` leaves 520.3 ps after clk_core at SS into 10 fF, and its clk_core pin allows
+967.4 ps at SS (``make views-1000`` on the signed-off layout of the record run).
 
 The compact derivative's views differ in their outline and pins as well as in their timing: its clk_core
 tree delay is 359.0 ps at SS, 262.4 ps at TT and 208.2 ps at FF, its pclk tree delay 75.0 ps at SS, and
@@ -299,8 +322,8 @@ from ``make views-dense views-compact`` in the work tree at commit ``e440e6f``, 
 compact derivative's hold fix.
 
 The 800 MHz files carry the name ``omu_eco`` in place of ``omu`` (``omu_eco_SS.lib`` with the library
-``omu_eco_SS``, and so on), the grade's ``omu_900`` and the derivatives' ``omu_compact`` and ``omu_dense``, so
-that the sets can be read side by side. The cell is ``omu`` in all five.
+``omu_eco_SS``, and so on), the grades' ``omu_900`` and ``omu_1000`` and the derivatives' ``omu_compact`` and
+``omu_dense``, so that the sets can be read side by side. The cell is ``omu`` in all six.
 
 .. table:: Views of one layout (names of the 770 MHz set)
 
