@@ -73,9 +73,10 @@ signoff-base: $(LATE)/final.def
 # derivative's floorplan (the dense derivative's outline) and the fixed bench. The levels then go in three lanes side
 # by side, each lane in order and on its own folders. Layout keeps its thread count, so that every database is the
 # same as in a serial run, and each whole sign-off gets SIGNOFF_CORES cores. A lane stops at its first failing step,
-# and the chain fails if any lane failed.
-SIGNOFF_LANES ?= 3
-SIGNOFF_CORES ?= 5
+# and the chain fails if any lane failed. Two lanes run at a time: three whole sign-offs side by side took up to
+# 45 GB of a 47 GB machine, and one was ended by the kernel when another job ran beside them.
+SIGNOFF_LANES ?= 2
+SIGNOFF_CORES ?= 7
 LANE_MAKE = $(MAKE) -j1 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)"
 
 .PHONY: signoff-lane-base signoff-lane-grades signoff-lane-derivatives
