@@ -205,7 +205,7 @@ Cost against the 900 MHz grade
    global route use, overflow         13.66%, 0             13.91%, 0
    router markers, DRC deck           0, 0                  0, 0
    clock latency, skew (SS)           339.5 ps, 36.0 ps     315.0 ps, 22.5 ps
-   port skew (SS)                     21.1 ps (flow's)      10.4 ps (flow's 12.1)
+   port skew (SS)                     20.2 ps               10.4 ps
    power at TT (workload)             118.1 mW              126.1 mW (+6.8%)
    of which memories, leakage         103.0 mW, 2.79 mW     109.0 mW, 2.83 mW
    static drop, worst rail            1.84% (12.9 mV)       2.01% (14.0 mV)

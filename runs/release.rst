@@ -353,3 +353,75 @@ survivor. No port can see it, since the proof with ``scan_en`` free from a start
 differs once it ends in time, and ``scan_en`` is 0 in function mode; the extra bench's clock-gate check
 (``tb/omu_tb_checks.sv``) catches it: the dense derivative's ``--record`` run in the work tree at
 ``1d0af95``, which counts that bench, caught 30 of 30.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``953eafa``. Its release runs come from ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of that commit with an empty build folder, beside the locked copy of the limits. The chain first
+built the shared stages, the base from synthesis to GDS, the compact derivative's floorplan and the fixed bench,
+and then ran three lanes side by side, each whole sign-off on 5 cores: the base, its metal-only fix and the
+800 MHz round; the 900 MHz and 1 GHz grades from synthesis; the compact and dense derivatives from synthesis.
+
+A CI run of the same work tree, started beside the chain, used 48.2 of the machine's 48.3 GB of memory about 12
+minutes in, and the kernel ended the 900 MHz grade's sign-off (``Out of memory: Killed process 17199
+(python3)``, 9.1 GB resident); the lane stopped there, while its layout, own checks and proof had passed. The
+other two lanes went on. The second lane was then run again on its own in the same clone and build folder
+(``make signoff-lane-grades SIGNOFF_FLAGS=--release SIGNOFF_CORES=4``), which signed off the 900 MHz grade from
+its unchanged layout and then built and signed off the 1 GHz grade. The chain's own last line therefore reports
+the failed lane, and the seven SIGNOFF PASS lines come from the two runs. Three whole sign-offs side by side had taken up
+to 45 GB before the CI run reached its own sign-off checks, so ``make signoff`` now runs two lanes at a time with 7 cores each.
+
+The kernel ended one more process in the first lane. About an hour in, with the fixed base's, the 900 MHz
+grade's and the dense derivative's own checks all running, memory reached 47.7 GB and the fixed base's
+``routing`` check lost its extraction tool (``Out of memory: Killed process 8947 (openroad.bin)``, 9.1 GB
+resident), so that sign-off ended FAIL on ``routing`` alone (``openroad exited with -9``) and the lane stopped
+before the 800 MHz round. The fixed base's sign-off was then run again in the same clone with ``make
+fix-signoff SIGNOFF_FLAGS="--release -j 7"`` and the 800 MHz round with ``make eco-signoff
+SIGNOFF_FLAGS="--release -j 4"``, beside the 1 GHz grade's sign-off.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release          (clean clone of 953eafa, build folder empty, three lanes)
+   SIGNOFF PASS omu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL omu_fix (not signed off): 29 passed; failed: routing; ...        (routing tool killed)
+   make[2]: *** [flow/grade.mk:174: g900-signoff] Killed                           (sign-off killed)
+   SIGNOFF PASS omu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS omu_dense: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make signoff-lane-grades SIGNOFF_FLAGS=--release SIGNOFF_CORES=4        (same clone, second lane again)
+   SIGNOFF PASS omu_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   (the 1 GHz grade's release sign-off was still running when this record was written)
+   make fix-signoff SIGNOFF_FLAGS="--release -j 7"                         (same clone)
+   SIGNOFF PASS omu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make eco-signoff SIGNOFF_FLAGS="--release -j 4"                         (same clone)
+   (the 800 MHz round's release sign-off was still running when this record was written)
+
+Every layout of 1.4 rebuilt byte for byte from the clean clone, with the speed grades' shared make rules and the
+tree script's new setting at its default: routed DEF SHA-1 ``973f445`` (base), ``20fef35`` (fix), ``202cb9b``
+(800 MHz round), ``c5a17b6`` (900 MHz grade), ``8d8842a`` (compact derivative) and ``22e2534`` (dense
+derivative). The 1 GHz grade rebuilt to ``47bb2eb``, the layout of its ``--record`` run. The six figures of
+1.4 came out again (setup +53.1, +53.1, +26.5, +53.3, +32.1 and +62.5 ps at SS, hold +8.9, +8.9, +8.9, +9.5,
++11.0 and +7.1 ps at FF, drop 1.63, 1.63, 1.68, 1.84, 1.93 and 1.92%), and the 1 GHz grade's are those of its
+run record (setup +31.9 ps at SS, hold +9.2 ps at FF, drop 2.01%, 126.1 mW). The 800 MHz round's change count
+passed again (36 changed instances, 0.04% of the base).
+
+With the design's own bench the base, the compact and the dense derivative caught 28 of the 30 mutants drawn
+over all modules and 19 of the 20 over the control logic, and the 900 MHz grade 29 of 30 and 19 of 20: the
+merge queue's mask bit and the lost reset of lane 1's ``stage3_head`` survive as before, and the clock gate's
+test-enable mutant (number 14) was set aside in the 900 MHz grade's run and survived in the others, whose
+proofs of it ran three sign-offs side by side (section "The clock gate's test-enable mutant" below).
+The fixed base's rerun caught 28 of 30 and 19 of 20 with the same three survivors.
+
+``make views`` in the same clone built the views of the six hand-off layouts (VIEWS PASS each; the clk_core
+pin allows 1,252.6 ps at SS in the fixed base's set, 1,230.0 ps in the round's, 1,064.7 ps in the 900 MHz
+grade's, 967.4 ps in the 1 GHz grade's, 1,196.9 ps in the compact derivative's and 1,193.1 ps in the dense
+derivative's).
+
+In the three lanes the whole sign-offs of the base, the 900 MHz grade, the compact and the dense derivative
+took 83, 89, 73 and 72 minutes, three side by side on 5 and 4 cores, where a whole sign-off alone on 14 cores
+took 34 minutes (the 1 GHz grade's ``--record`` run). The chain ran 185 minutes, from 15:48 to 18:53, and the
+fixed base's rerun ended after 63 minutes. At 20:38 the 1 GHz grade's release sign-off (started 19:03 on
+4 cores) had passed every check up to ``gatesim`` and the 800 MHz round's (started 19:31 on 4 cores) up to
+``gatesim``; their verdicts are not in this record. Until they are, the 1 GHz grade stands signed off by its
+``--record`` run on the same routed layout (``47bb2eb``; run record "1 GHz speed grade"), and the 800 MHz
+round by the release run of 1.4 on the same routed layout (``202cb9b``).

@@ -76,3 +76,8 @@ grade_1000,third layout routed (memory clock buffers on their leaves),22.29,0,6.
 grade_1000,third layout partial sign-off (slack electrical clocks),31.94,0,9.15,0,0,,e2dfa55,make g1000-try
 grade_1000,first whole sign-off (bench watchdog in the reset sweep; stopped),,,,0,,,e2dfa55 (work tree),signoff run signoff/omu_1000.toml --record
 grade_1000,sign-off with --record (third layout),31.94,0,9.15,0,0,,2f09c40 (work tree),signoff run signoff/omu_1000.toml --record
+release_1_5,release run of the base (three lanes),53.1,0,8.9,0,0,,953eafa,make signoff SIGNOFF_FLAGS=--release
+release_1_5,release run of the fixed base (rerun after its routing check was killed),53.1,0,8.9,0,0,,953eafa,make fix-signoff SIGNOFF_FLAGS="--release -j 7"
+release_1_5,release run of the 900 MHz grade (rerun after its sign-off was killed),53.3,0,9.5,0,0,,953eafa,make signoff-lane-grades SIGNOFF_FLAGS=--release SIGNOFF_CORES=4
+release_1_5,release run of the compact derivative,32.1,0,11.0,0,0,,953eafa,make signoff SIGNOFF_FLAGS=--release
+release_1_5,release run of the dense derivative,62.5,0,7.1,0 (4 M6 edges at reduced capacity),0,,953eafa,make signoff SIGNOFF_FLAGS=--release
