@@ -390,7 +390,7 @@ SIGNOFF_FLAGS="--release -j 4"``, beside the 1 GHz grade's sign-off.
    SIGNOFF PASS omu_dense: 30 passed; not applicable: antenna, rebuilt, levels, faults
    make signoff-lane-grades SIGNOFF_FLAGS=--release SIGNOFF_CORES=4        (same clone, second lane again)
    SIGNOFF PASS omu_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   (the 1 GHz grade's release sign-off was still running when this record was written)
+   SIGNOFF PASS omu_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults
    make fix-signoff SIGNOFF_FLAGS="--release -j 7"                         (same clone)
    SIGNOFF PASS omu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
    make eco-signoff SIGNOFF_FLAGS="--release -j 4"                         (same clone)
@@ -420,8 +420,8 @@ derivative's).
 In the three lanes the whole sign-offs of the base, the 900 MHz grade, the compact and the dense derivative
 took 83, 89, 73 and 72 minutes, three side by side on 5 and 4 cores, where a whole sign-off alone on 14 cores
 took 34 minutes (the 1 GHz grade's ``--record`` run). The chain ran 185 minutes, from 15:48 to 18:53, and the
-fixed base's rerun ended after 63 minutes. At 20:38 the 1 GHz grade's release sign-off (started 19:03 on
-4 cores) had passed every check up to ``gatesim`` and the 800 MHz round's (started 19:31 on 4 cores) up to
-``gatesim``; their verdicts are not in this record. Until they are, the 1 GHz grade stands signed off by its
-``--record`` run on the same routed layout (``47bb2eb``; run record "1 GHz speed grade"), and the 800 MHz
-round by the release run of 1.4 on the same routed layout (``202cb9b``).
+fixed base's rerun ended after 63 minutes. The 1 GHz grade's release sign-off (started 19:03 on 4 cores)
+ended SIGNOFF PASS with 30 checks at 20:49, with the figures of its ``--record`` run. At that time the 800 MHz
+round's (started 19:31 on 4 cores) had passed every check up to ``gatesim``; its verdict is not in this
+record, and until it is the round stands signed off by the release run of 1.4 on the same routed layout
+(``202cb9b``).

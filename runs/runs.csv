@@ -81,3 +81,4 @@ release_1_5,release run of the fixed base (rerun after its routing check was kil
 release_1_5,release run of the 900 MHz grade (rerun after its sign-off was killed),53.3,0,9.5,0,0,,953eafa,make signoff-lane-grades SIGNOFF_FLAGS=--release SIGNOFF_CORES=4
 release_1_5,release run of the compact derivative,32.1,0,11.0,0,0,,953eafa,make signoff SIGNOFF_FLAGS=--release
 release_1_5,release run of the dense derivative,62.5,0,7.1,0 (4 M6 edges at reduced capacity),0,,953eafa,make signoff SIGNOFF_FLAGS=--release
+release_1_5,release run of the 1 GHz grade (second lane again),31.9,0,9.2,0,0,,953eafa,make signoff-lane-grades SIGNOFF_FLAGS=--release SIGNOFF_CORES=4
