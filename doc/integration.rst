@@ -146,7 +146,7 @@ pins from the tie nets to the signals of the fix, clocks a spare flop from the l
 works with (an ungated one for a synchronizer stage), lifts the dont_touch of the gates it uses for the
 rewiring and sets it again, and routes only the nets whose pins changed. No cell, fill or tap moves. The
 fix round of this release (``eco/fix.tcl``) is the pattern to follow; its sign-off configuration freezes the
-base's layers and lists the spare flops that join the clock tree.
+base's layers and lists by name exactly the spare flops that join the clock tree.
 
 The 900 MHz grade is a layout of its own and carries 60 clusters, 1,080 cells, of the same mix: 34 by bin,
 10 over the risk units and 16 for reach, more than the base because its settings count the free rows as

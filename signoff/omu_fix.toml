@@ -9,12 +9,13 @@ gds = "build/fix/round/final.gds"
 
 # FROZEN BASE
 # The fix is made from spare cells in the metal and via layers alone: every cell, fill and tap of the routed base
-# stays where it was. Two spare flops become clocked synchronizer stages, so the clock tree gains two sinks.
+# stays where it was. Three spare flops of two clusters become clocked synchronizer stages, so the clock tree gains
+# three sinks. Only those three are exempt.
 [frozen]
 start = "build/late/final.def"
 keep = ["ports", "pins", "outline", "base_layers", "placement", "clock_tree"]
-except = ["spare_c*_dff0", "spare_c*_dff1"]
-reason = "the fix clocks two spare flops of one cluster as the synchronizer that returns offline to clk_core"
+except = ["spare_c16_dff0", "spare_c16_dff1", "spare_c43_dff0"]
+reason = "the fix clocks spare_c16_dff0, spare_c16_dff1 and spare_c43_dff0 as the three-stage synchronizer that returns offline to clk_core"
 
 # MODES
 [[mode]]
