@@ -49,7 +49,8 @@ Resets
 ``rst_core_n`` and ``presetn`` are active low and may be asserted and released asynchronously. Each must be
 held for at least three cycles of its own clock with the clock running. The block synchronizes both edges,
 so its logic enters and leaves reset two clock edges after the pin. A reset of one domain alone is allowed
-at any time, with one rule for the core reset, and the specification ("Resets") gives what each does.
+at any time, with one rule for the core reset, and the specification ("Resets") gives what each does. The
+two resets may overlap in any order, and once both have ended, each domain is as its own reset leaves it.
 
 In the hand-off databases, which carry the metal-only fix of the core reset, ``rst_core_n`` must stay high for
 at least six pclk cycles (60 ns at 100 MHz) between two core resets. The SoC's reset controller must keep this
@@ -138,7 +139,7 @@ alone (specification, "Spare cells"). Every cluster holds the same 18 cells, all
 ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
 ``OAI22x1``, ``AO22x1`` and ``XOR2x1``, two ``DFFHQNx1``, one ``SDFHx1`` and two ``TIELOx1``. The cells
 are named ``spare_cNN_KIND`` (``spare_c16_nand0``), their inputs sit on the tie nets ``spare_cNN_tie0_low``
-and ``spare_cNN_tie1_low``, and their outputs are open. The metal-only fix of release 1.1 uses nine of them
+and ``spare_cNN_tie1_low``, and their outputs are open. The metal-only fix of release 1.1 uses eight of them
 (run record "Metal-only fix of the core reset"); the rest are free in both hand-off databases.
 
 A metal-only fix takes its cells from the nearest clusters that still have them unused, moves their input

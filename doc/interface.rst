@@ -67,12 +67,12 @@ reads 0. Writes to read-only registers are ignored.
 An access to a core register waits (``apb_pready`` low) for a request and acknowledge handshake across
 the clocks. Counting the pclk edge that samples the setup phase as edge 0, the core raises its
 acknowledge at the fourth clk_core edge after edge 0, and ``apb_pready`` rises at the second pclk edge
-after the first one that follows the acknowledge. With clk_core at 770, 800 or 900 MHz and pclk at 100 MHz,
-four clk_core cycles are shorter than one pclk cycle, so ``apb_pready`` rises at edge 3 for every phase
-of the two clocks: the access has exactly three wait states and takes five pclk cycles with its setup
-phase. An access whose setup phase directly follows the end of another core access, with no idle pclk
-cycle between, has one wait state more at these clocks, because it waits for the core's busy level to
-cross. ``ID``, unlisted addresses and core accesses set up once the pclk side sees the core in reset
+after the first one that follows the acknowledge. With clk_core at 770, 800, 900 or 1,000 MHz and pclk
+at 100 MHz, four clk_core cycles are shorter than one pclk cycle, so ``apb_pready`` rises at edge 3 for
+every phase of the two clocks: the access has exactly three wait states and takes five pclk cycles with
+its setup phase. An access whose setup phase directly follows the end of another core access, with no
+idle pclk cycle between, has one wait state more at these clocks, because it waits for the core's busy
+level to cross. ``ID``, unlisted addresses and core accesses set up once the pclk side sees the core in reset
 end without a wait state.
 
 .. table:: Register map
@@ -104,7 +104,11 @@ end without a wait state.
 
 Configuration registers (0x004 to 0x018) form the pending copy that is captured at ``pix_sop``
 (specification, "Configuration and the profile snapshot"). ``STATUS`` bits are set by events in the
-core; when an event and a clearing write meet in one cycle, the bit stays set.
+core; when an event and a clearing write meet in one cycle, the bit stays set. An event shows in
+``STATUS`` and its counter within four clk_core cycles of the cycle in which it is at the pins. A label
+overflow, and a label taken for ``OPEN_OBJECTS``, show within four cycles of their point on the ``pt_``
+ports. A label that a record frees is free within four cycles of the record's last beat being taken. A
+read returns the registers as they stand when the core raises its acknowledge.
 
 Calibration table access
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,7 +132,8 @@ Requests that meet
    case                                        outcome
    =========================================== ============================================
    calibration command during a point window   held until the point window ends
-   configuration write near ``pix_sop``        before ``pix_sop`` - 16: this profile; after
+   configuration write near ``pix_sop``        completed before ``pix_sop`` - 16: this
+                                               profile; setup phase sampled after
                                                ``pix_sop``: next profile; between: free
    ``rec_ready`` low for a long time           records wait, labels waiting to close stay
                                                allocated, points are never delayed
@@ -137,13 +142,15 @@ Requests that meet
    framing error in row 31 at cycle E          points leaving from E + 4 on are zeroed
    colour pixel after t0 or beyond pixel 2,047 dropped and counted
    APB access while the core is in reset       ends with ``apb_pslverr`` and takes no effect;
-                                               one set up in the two pclk cycles after the
-                                               core takes in the reset waits until the third
+                                               one sampled at A1 or A2 (the first two pclk
+                                               edges after the core takes in the reset)
+                                               ends at A4
    first access after a core reset             served normally from the later of the fifth
                                                pclk edge after clk_core edge 3 after
                                                ``rst_core_n`` falls (sixth after an access
-                                               cut short) and the fourth pclk edge after
-                                               ``rst_core_n`` rises (770, 800 or 900 MHz)
+                                               cut short) and the third or fourth pclk edge
+                                               after ``rst_core_n`` rises, by the phase of
+                                               the clocks (770, 800, 900 or 1,000 MHz)
    access that ends with ``apb_pslverr`` at a  no effect, but a calibration entry already
    core reset                                  written stays
    two core resets                             ``rst_core_n`` high for at least six pclk
@@ -158,6 +165,7 @@ Requests that meet
    =========================================== ============================================
 
 The table gives the hand-off databases, which carry the metal-only fix of the core reset. In the base
-database the first access after a core reset is served normally from the fourth pclk edge after
-``rst_core_n`` rises, and after a core reset shorter than two pclk cycles plus three clk_core cycles an
-access that ends with ``apb_pslverr`` may have taken effect (specification, "Resets").
+database the first access after a core reset is served normally from the third or fourth pclk edge
+after ``rst_core_n`` rises, by the phase of the clocks, and after a core reset shorter than two pclk
+cycles plus three clk_core cycles an access that ends with ``apb_pslverr`` may have taken effect
+(specification, "Resets").

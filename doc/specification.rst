@@ -72,15 +72,17 @@ framing error is any of:
 - ``pix_sop`` high anywhere but row 0 beat 0 (the counts restart at row 0 beat 0 of a new profile), or
   low at row 0 beat 0.
 
-Each error adds one to ``FRAME_ERRORS`` and sets ``STATUS.FRAME_ERROR``; a gap counts once, at its
-first cycle. An early ``pix_sop`` is an error of the profile that it cuts short, and the new profile
-starts clean. A row 0 beat 0 without ``pix_sop`` is an error of that profile, which then keeps the
-previous profile's snapshot and number and is zeroed. The beat and row counts go on
-counting valid beats. An error in rows 0 to 30 gives every point of the profile height 0 and label 0,
-with its colour. An error in row 31 does so for every point of the profile that leaves in cycle E + 4
-or later, where E is the cycle in which the error is at the pins; earlier points have already left. A
-profile cut short by ``pix_sop`` before its row 31 has no point window. A profile whose row 31 is cut
-short still has its full point window. Zeroed points are background to the labeling.
+Each error adds one to ``FRAME_ERRORS`` and sets ``STATUS.FRAME_ERROR``; a gap counts once, at its first
+cycle. A beat adds one however many rules it breaks. An early ``pix_sop`` is an error of the profile that
+it cuts short, and the new profile starts clean. A row 0 beat 0 without ``pix_sop`` is an error of that
+profile, which then keeps the previous profile's snapshot and number and is zeroed. It takes no colour
+line. Its colour pixels are dropped and counted in ``COLOR_LATE``, and its points show the previous
+profile's line. The beat and row counts go on counting valid beats. An error in rows 0 to 30 gives every
+point of the profile height 0 and label 0, with its colour. An error in row 31 does so for every point of
+the profile that leaves in cycle E + 4 or later, where E is the cycle in which the error is at the pins;
+earlier points have already left. A profile cut short by ``pix_sop`` before its row 31 has no point
+window. A profile whose row 31 is cut short still has its full point window. Zeroed points are background
+to the labeling.
 
 The profile number is a 16-bit count of ``pix_sop`` since the core reset; the first profile is 0.
 
@@ -91,8 +93,8 @@ Software writes the configuration registers over APB into a pending copy in the 
 the whole pending copy is captured in one snapshot for that profile. Every unit loads its own shadow from
 that snapshot when the profile reaches it (peak search at row 0, calibration and labeling at column 0),
 so a profile is processed with one configuration throughout. A write that completes on APB before the
-cycle of ``pix_sop`` minus 16 is used for that profile; a write that completes after ``pix_sop`` is
-used from the next one; between the two the order is free.
+cycle of ``pix_sop`` minus 16 is used for that profile, and a write whose setup phase pclk samples after
+the cycle of ``pix_sop`` is used from the next one. Between the two the order is free.
 
 Peak search
 -----------
@@ -142,12 +144,13 @@ The colour of the point is the colour line pixel of column cc = c + o, clamped t
 Colour line buffer
 ------------------
 
-The line camera sends one 30-bit RGB pixel per ``col_valid`` cycle, ``col_sol`` with pixel 0; pixels
-are numbered by arrival from ``col_sol``. The colour line of profile n must arrive between the
-``pix_sop`` of profile n and t0 of profile n (a pixel at the pins in cycle t0 is still taken). The write bank toggles at every ``pix_sop``; the read bank
-is the one that was written during the profile, chosen at its column 0. A pixel arriving after t0, or
-beyond pixel 2,047, is dropped and counted in ``COLOR_LATE`` (``STATUS.COLOR_LATE`` is set). A column
-whose colour pixel did not arrive reads what the bank held before (undefined after power-up).
+The line camera sends one 30-bit RGB pixel per ``col_valid`` cycle, ``col_sol`` with pixel 0; pixels are
+numbered by arrival from ``col_sol``. The colour line of profile n must arrive between the ``pix_sop`` of
+profile n and t0 of profile n (a pixel at the pins in the cycle of ``pix_sop`` belongs to profile n, and
+one in cycle t0 is still taken). The write bank toggles at every ``pix_sop``; the read bank is the one
+that was written during the profile, chosen at its column 0. A pixel arriving after t0, or beyond pixel
+2,047, is dropped and counted in ``COLOR_LATE`` (``STATUS.COLOR_LATE`` is set). A column whose colour
+pixel did not arrive reads what the bank held before (undefined after power-up).
 
 Belt threshold and labeling
 ---------------------------
@@ -241,9 +244,10 @@ adds:
    ======== ====== ======== ======================================= ==============================
 
 Every sum is exact until it would leave its range, where it is clamped and ``sat`` is set. An object
-of up to 512 x 512 points of any height and colour never saturates area, volume, the first moments or
-the colour sums; the second moments hold for objects up to about 256 columns by 512 profiles around
-their reference.
+of at most 262,143 points never saturates area or volume, nor the first moments while its points lie
+within 511 columns and 511 profiles of its reference. The colour sums hold 66,576 points of any colour.
+A rectangle 256 columns wide, whose reference is its first point, keeps every second moment up to 363
+profiles.
 
 A run's sums are kept relative to its first column (n, sum of x - xs, sum of (x - xs)^2, volume and
 colour), and rebased to the label's reference at the run's end with dx = xs - xr and dy = y - yr:
@@ -297,18 +301,19 @@ after each of these:
 - clk_core edge 3 after ``rst_core_n`` rises,
 - clk_core edge 4 after pclk edge A2, because the core waits until pclk has seen the reset,
 - where a request was up at pclk edge A2 or raised before it, clk_core edge 3 after the pclk edge that
-  dropped it.
+  dropped it. The pclk side drops its request at the edge at which ``apb_pready`` rises.
 
-Counting the first pclk edge after that clk_core edge as pclk edge 1, an access whose setup phase is sampled
-at pclk edge 3 or later is served normally, and one sampled at pclk edge 2 ends with ``apb_pslverr``. With
-clk_core at 770, 800 or 900 MHz and pclk at 100 MHz, four clk_core cycles are shorter than a pclk cycle, so
-clk_core edge 4 after A2 always comes before A3. The first access served normally is then the one sampled at
-A5, or at A6 where the reset cut short an access whose request was up at A2, and never one sampled before
-the third or fourth pclk edge after ``rst_core_n`` rises. An access sampled at A1 or A2 raises its request
-and ends with ``apb_pslverr`` at A3. Once ``rst_core_n`` stays low for two pclk cycles plus one clk_core
-cycle, the rise alone decides. The core side keeps showing the reset until the pclk side has ended an access
-that the reset cut short, so an access whose setup phase follows that one with no idle pclk cycle also ends
-with ``apb_pslverr``.
+Counting the first pclk edge after that clk_core edge as pclk edge 1, an access whose setup phase is
+sampled at pclk edge 3 or later is served normally, and one sampled at pclk edge 2 ends with
+``apb_pslverr``. With clk_core at 770, 800, 900 or 1,000 MHz and pclk at 100 MHz, four clk_core cycles are
+shorter than a pclk cycle, so clk_core edge 4 after A2 always comes before A3. The first access served
+normally is then the one sampled at A5, or at A6 where the reset cut short an access whose request was up
+at A2, and never one sampled before the third or fourth pclk edge after ``rst_core_n`` rises. An access
+sampled at A1 or A2 raises its request. Its ``apb_pready`` and ``apb_pslverr`` rise at A3, so it ends at
+A4, as does an access in flight that the reset ends with ``apb_pslverr``. Once ``rst_core_n`` stays low
+for two pclk cycles plus one clk_core cycle, the rise alone decides. The core side keeps showing the reset
+until the pclk side has ended an access that the reset cut short, so an access whose setup phase follows
+that one with no idle pclk cycle also ends with ``apb_pslverr``.
 
 Between two core resets ``rst_core_n`` must stay high for at least six pclk cycles. Otherwise the
 acknowledgement of the earlier reset can still be up in clk_core when the next one ends, and release it
@@ -329,9 +334,10 @@ A core access in flight when ``rst_core_n`` falls ends as follows, with edge 3 c
   ends normally only where its acknowledge reached pclk before the reset did.
 - A register access ends normally if pclk has sampled the core's acknowledge before edge 3, and a read
   then returns the value from before the reset. Otherwise the access ends with ``apb_pslverr`` and
-  reads 0. With clk_core at 770, 800 or 900 MHz and pclk at 100 MHz, the access ends normally exactly when
-  edge 3 comes after the first pclk edge that follows the one that samples its setup phase. A write that
-  ends normally took effect before the reset, which then returns the register to its reset value.
+  reads 0. With clk_core at 770, 800, 900 or 1,000 MHz and pclk at 100 MHz, the access ends normally
+  exactly when edge 3 comes after the first pclk edge (the second, for an access set up directly after
+  another core access) that follows the one that samples its setup phase. A write that ends normally took
+  effect before the reset, which then returns the register to its reset value.
 - An access that ends with ``apb_pslverr`` has changed nothing but a table entry written as above. A
   retry of such a command writes the same entry again once software has set ``CAL_INDEX`` and the entry
   registers again, which the reset cleared.
@@ -358,7 +364,8 @@ Clocks, test and power
    clock      port      period                                        domain
    ========== ========= ============================================ ===========================
    clk_core   clk_core  1.2987 ns (770 MHz base), 1.25 ns (800 MHz),  all datapaths
-                        1.1111 ns (900 MHz speed grade)
+                        1.1111 ns (900 MHz speed grade),
+                        1.0 ns (1 GHz speed grade)
    pclk       pclk      10 ns                                         APB slave, asynchronous
    ========== ========= ============================================ ===========================
 

@@ -95,7 +95,7 @@ two crossings into clk_core differ by more than half the 800 MHz period.
    DRC 0 markers in the routed layout
    FIX setup 46.06 ps, hold 11.02 ps on the extracted wires
 
-Nine spares of two clusters (spare_c16 by bin, spare_c43 over the APB unit) did it: three plain flops, four
+Eight spares of two clusters (spare_c16 by bin, spare_c43 over the APB unit) did it: three plain flops, four
 inverters and one NAND. The 16 rerouted nets are the new ones, the two pclk and clk_core nets that gained a
 load, the ``request_seen`` net that lost one, the clock leaf that gained three sinks and the four tie nets
 that lost their loads. The new paths are short: the synchronizer's third stage reaches ``offline`` with
@@ -116,8 +116,8 @@ registers from a list that the round writes, and the hints come from the patched
    proof EQUIVALENT, with a checked certificate, registers free (the verdict line in tools/, "Log
    excerpts of the in-house tools")
 
-(``make fix-eq``; the used NAND is counted among the eight kept, the ninth cell, the AND-OR gate, is the
-base's own.)
+The proof is run by ``make fix-eq``. The AND-OR gate that makes ``offline`` is a cell of the base, not a
+spare.
 
 Sign-off
 --------

@@ -13,7 +13,7 @@ Insertion
    :width: 600
 
 The picture (``make spares-picture``) shows the clusters over the fixed base, coloured by the reason each was
-placed for, with the nine spares that the core-reset fix used in red.
+placed for, with the eight spares that the core-reset fix used in red.
 
 .. code-block:: text
 
