@@ -87,10 +87,9 @@ stitch: $(BUILD)/scan_stitch.def
 detail: $(BUILD)/detail.def
 
 # BUMPS
-# The sign-off's supply sources follow the M9 straps of the grid. Both configurations take them from the same run of
-# the script, so that the base and the ECO are judged on the same bumps.
+# The sign-off's supply sources follow the M9 straps of the grid.
 bumps: $(BUILD)/power.def flow/bumps.py
-	$(PYTHON) flow/bumps.py $(BUILD)/power.def signoff/omu.toml signoff/omu_fix.toml signoff/omu_eco.toml
+	$(PYTHON) flow/bumps.py $(BUILD)/power.def signoff/omu.toml
 
 # PICTURE
 # OpenROAD draws the placed design, and doc/omu_placed.png is that picture cut down to 900 pixels and 64 colours.
@@ -160,7 +159,7 @@ model-check:
 # passes here only when it fails on the memory that was turned. The compact derivative builds inside the run's folder;
 # the dense derivative and the speed grades build in their own, whose sources the sign-off's bench names. The 1 GHz
 # grade's bench runs the fixed function at 1 ns.
-CI_STEPS = model-check signoff-sources g900-bench g1000-bench fix-bench-late fix-bench-hang detail eq early check-floorplan compact-ci dense-ci g1000-ci
+CI_STEPS = model-check signoff-sources g900-bench g1000-bench fix-bench-late fix-bench-hang fix-bench-wrap detail eq early check-floorplan compact-ci dense-ci g1000-ci
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \

@@ -77,7 +77,8 @@
       "+test=peaks",
       "+test=colour",
       "+test=single_points",
-      "+test=label_reuse"
+      "+test=label_reuse",
+      "+test=profile_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,7 +76,8 @@
       "+test=framing",
       "+test=peaks",
       "+test=colour",
-      "+test=single_points"
+      "+test=single_points",
+      "+test=profile_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -226,7 +226,7 @@ adds:
    ======== ====== ======== ======================================= ==============================
    field    bits   signed   sum over the object's points             saturates beyond
    ======== ====== ======== ======================================= ==============================
-   ymin     16     no       first profile (minimum)                 never
+   ymin     16     no       first profile with a point              never
    ymax     16     no       last profile with a point               never
    xmin     11     no       leftmost column                         never
    xmax     11     no       rightmost column                        never
@@ -243,6 +243,10 @@ adds:
    sat      1      no       set when any sum saturated              
    ======== ====== ======== ======================================= ==============================
 
+The first and last profile are told apart modulo 2^16 as y' is, so the bounds stay right where an
+object spans the wrap of the profile number. An object of 32,768 profiles or more has no defined y
+bounds.
+
 Every sum is exact until it would leave its range, where it is clamped and ``sat`` is set. An object
 of at most 262,143 points never saturates area or volume, nor the first moments while its points lie
 within 511 columns and 511 profiles of its reference. The colour sums hold 66,576 points of any colour.
@@ -255,7 +259,7 @@ sx += Sx + dx n, sy += dy n, sxx += Sxx + 2 dx Sx + dx^2 n, syy += dy^2 n, sxy +
 The first run of a label writes its entry fresh. A merge combines a loser entry (reference (xl, yl))
 into its representative (reference (xs, ys)) with dx = xl - xs and dy = yl - ys by the same rules
 (sxx += sxx_l + 2 dx sx_l + dx^2 area_l, sxy += sxy_l + dx sy_l + dy sx_l + dx dy area_l), takes the
-minimum and maximum of the bounds and ORs ``sat``. A loser with no entry yet adds nothing; a
+earlier ymin and the later ymax, the minimum of xmin and the maximum of xmax, and ORs ``sat``. A loser with no entry yet adds nothing; a
 representative with no entry takes the loser's entry and reference.
 
 A record is six 64-bit beats, ``rec_last`` on beat 5:

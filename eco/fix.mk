@@ -1,28 +1,14 @@
-# METAL-ONLY FIX
-# The core-reset fix of the APB crossing, made from spare cells on the routed base. Its RTL and bench are the frozen
-# ones with the patches of this folder applied to a copy, and the copy is synthesized once more as the reference
-# netlist of the sign-off's equivalence.
+# FIXED FUNCTION
+# The fixed function is the frozen RTL with the RTL patches of this folder applied to a copy, and its bench is the
+# frozen bench with the bench patches. The fixed base is laid out from that copy by the rules of flow/grade.mk, which
+# also make the copy (fix-sources).
 FIX ?= build/fix
-FIX_BASE ?= $(LATE)/final
-FIX_RTL = $(patsubst rtl/%,$(FIX)/rtl/%,$(FROZEN_RTL))
-FIX_PATCHES = eco/fix_reset.patch eco/fix_bench.patch
+FIX_RTL_PATCHES ?= eco/fix_reset.patch eco/fix_bounds.patch
+FIX_BENCH_PATCHES ?= eco/fix_bench.patch
 
-.PHONY: fix-sources fix-synth fix fix-eq fix-signoff fix-bench-late fix-bench-hang
+.PHONY: fix fix-bench-late fix-bench-hang fix-bench-wrap
 
-# SOURCES
-$(FIX)/sources.key: $(FROZEN_RTL) $(wildcard tb/*.sv tb/macros/*.sv) $(FIX_PATCHES) FORCE
-	$(content_key)
-
-$(FIX)/rtl/omu.sv: $(FIX)/sources.key
-	rm -rf $(FIX)/rtl $(FIX)/tb
-	mkdir -p $(FIX)/rtl $(FIX)/tb
-	cp rtl/*.sv $(FIX)/rtl/
-	cp -r tb/. $(FIX)/tb/
-	patch -s -d $(FIX) -p1 < eco/fix_reset.patch
-	patch -s -d $(FIX) -p1 < eco/fix_bench.patch
-	touch $@
-
-fix-sources: $(FIX)/rtl/omu.sv
+fix: fix-finish
 
 # STIMULUS MISS
 # Must fail: a copy of the fixed bench in which one beat of the first profile asks goto_cycle for the cycle before
@@ -48,43 +34,26 @@ fix-bench-late: $(FIX)/rtl/omu.sv $(CHECKS_BUILD)/cells.v
 	grep -E '^run $(FIX_LATE_TEST): .*, 1 errors$$' $(FIX_LATE)/late.log
 	grep -x 'BENCH FAIL' $(FIX_LATE)/late.log
 
-# SYNTHESIS
-$(FIX)/synth.key: $(FIX)/sources.key constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(content_key)
-
-$(FIX)/synth/omu.v: $(FIX)/synth.key $(FIX)/rtl/omu.sv
-	@mkdir -p $(@D)
-	printf '%s\n' $(FIX_RTL) > $(FIX)/synth/files.f
-	$(SYNTHESIZE) $(FIX)/synth constraints/func.sdc $(FIX)/synth/files.f > $(FIX)/synth/synth.log 2>&1 \
-		|| (tail -n 30 $(FIX)/synth/synth.log; exit 1)
-	grep -E 'FLOW-04[0-2]' $(FIX)/synth/synth.log
-
-fix-synth: $(FIX)/synth/omu.v
-
-# ROUND
-$(FIX)/round.key: $(FIX_BASE).def $(FIX_BASE).odb $(FIX_BASE).spef $(LATE_COMMON) eco/fix.tcl flow/stream.py FORCE
-	$(content_key)
-
-$(FIX)/round/final.def: $(FIX)/round.key
-	@mkdir -p $(@D)
-	OMU_BUILD=$(FIX)/round FIX_START=$(FIX_BASE).odb FIX_SPEF=$(FIX_BASE).spef FIX_SDC=constraints/func.sdc \
-		$(LAYOUT) eco/fix.tcl > $(FIX)/round/round.log 2>&1 || (tail -n 30 $(FIX)/round/round.log; exit 1)
-	$(PYTHON) flow/check_log.py $(FIX)/round/round.log
-	grep '^FIX' $(FIX)/round/round.log
-
-$(FIX)/round/final.odb $(FIX)/round/final.spef $(FIX)/round/final.v: $(FIX)/round/final.def ;
-
-fix: $(FIX)/round/final.def
-
-# EQUIVALENCE AND SIGN-OFF
-# The hints come from the synthesis of the patched RTL. Those of the base's synthesis lead from the frozen RTL,
-# and the proof ran out of its budget on them.
-fix-eq: $(FIX)/round/final.def $(FIX)/synth/omu.v
-	$(call prove,$(FIX)/eq,$(FIX)/round/final.v,$(FIX_RTL),$(FIX)/synth/stages,$(FIX)/round/registers.txt)
-
-fix-signoff: $(FIX)/round/final.def $(FIX)/synth/omu.v
-	$(MAKE) fix-eq
-	$(SIGNOFF) run signoff/omu_fix.toml --out build/signoff/omu_fix $(SIGNOFF_FLAGS)
+# PROFILE NUMBER WRAP
+# The fixed bench's profile_wrap run on the fixed RTL must pass. Must fail: the same run on a copy with the mend of
+# the y bounds taken out, whose records then carry unsigned bounds. Only beat 0 of the two records, which holds the
+# bounds, may differ.
+FIX_WRAP ?= build/fix-wrap
+fix-bench-wrap: $(FIX)/rtl/omu.sv $(CHECKS_BUILD)/cells.v
+	rm -rf $(FIX_WRAP) && mkdir -p $(FIX_WRAP)
+	cp -r $(FIX)/rtl $(FIX_WRAP)/
+	patch -s -R -d $(FIX_WRAP) -p1 < eco/fix_bounds.patch
+	! grep -q y_first $(FIX_WRAP)/rtl/omu_feature.sv
+	$(FIX_BENCH_RUN) --failed "ERROR" --log $(FIX_WRAP)/mended.log -- $(SIMULATE_CHECK) omu_tb $(FIX_BENCH_DESIGN) \
+		$(addprefix $(FIX)/tb/,$(FIX_BENCH_FILES)) +test=profile_wrap
+	! $(FIX_BENCH_RUN) --log $(FIX_WRAP)/unmended.log -- $(SIMULATE_CHECK) omu_tb $(CHECKS_BUILD)/cells.v $(MACRO_MODELS) \
+		$(patsubst $(FIX)/%,$(FIX_WRAP)/%,$(FIX_RTL)) $(addprefix $(FIX)/tb/,$(FIX_BENCH_FILES)) +test=profile_wrap \
+		> $(FIX_WRAP)/unmended.out 2>&1
+	grep -E '^ERROR records cycle [0-9]+: record [01] \(label [12]\) beat 0: ' $(FIX_WRAP)/unmended.log
+	test $$(grep -c '^ERROR' $(FIX_WRAP)/unmended.log) -eq 2
+	test $$(grep -c -E '^ERROR records cycle [0-9]+: record [01] \(label [12]\) beat 0: ' $(FIX_WRAP)/unmended.log) -eq 2
+	grep -E '^run profile_wrap: .*, 2 errors$$' $(FIX_WRAP)/unmended.log
+	grep -x 'BENCH FAIL' $(FIX_WRAP)/unmended.log
 
 # WATCHDOG IN THE RESET SWEEP
 # The reset sweep runs for a time that pclk sets, so the fixed bench's watchdog allows it its planned length at any

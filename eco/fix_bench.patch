@@ -312,7 +312,7 @@ diff -ru a/tb/omu_tb_points.sv b/tb/omu_tb_points.sv
    input logic        rst_core_n,
    input logic        pix_valid,
    input logic        pix_sop,
-@@ -63,6 +64,16 @@
+@@ -63,6 +64,23 @@
      if (errors <= 30) $display("ERROR points cycle %0d: %s", cycle, what);
    endtask
  
@@ -326,10 +326,17 @@ diff -ru a/tb/omu_tb_points.sv b/tb/omu_tb_points.sv
 +    for (int column = 0; column < 2048; column++) points[number * 2048 + column] = 64'd1 << 55;
 +  endtask
 +
++  // The one-beat profiles that the stimulus drives ahead of the files' profile 0 reach no row 31, so they
++  // are counted below it.
++  initial begin
++    #0;
++    if (!$isunknown(info[12])) profile -= int'(info[12]);
++  end
++
    // INPUT SIDE, sampled where the design samples it
    always @(posedge clk_core) begin
      if (!rst_core_n) begin
-@@ -82,6 +93,7 @@
+@@ -82,6 +100,7 @@
            profile++;
            row = 0;
            beat = 0;
@@ -368,7 +375,30 @@ diff -ru a/tb/omu_tb_stimulus.sv b/tb/omu_tb_stimulus.sv
    endtask
  
    // PIXEL STREAM
-@@ -167,6 +171,29 @@
+@@ -113,6 +117,22 @@
+     #0;
+     hold_until = longint'(info[5]);
+     next = longint'(info[7]);
++
++    // one-beat profiles
++    // A run may start with info[12] profiles of one beat each, one a cycle from cycle info[13] on, which
++    // the files do not hold; profile 0's gap then counts from the cycle after the last of them.
++    if (!$isunknown(info[12]) && info[12] != 0) begin
++      next = longint'(info[13]);
++      for (longint k = 0; k < longint'(info[12]); k++) begin
++        goto_cycle(next);
++        pix_valid = 1;
++        pix_sop = 1;
++        pix_sol = 1;
++        pix_data = '0;
++        next += 1;
++      end
++    end
++
+     for (int p = 0; p < profile_count; p++) begin
+       automatic bit stop = 0;
+       next += longint'(profiles[p * 8]);
+@@ -167,6 +187,29 @@
      end
    end
  

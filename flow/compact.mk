@@ -1,11 +1,11 @@
 # COMPACT DERIVATIVE
-# The derivative is the function of the fixed base (the frozen RTL with eco/fix_reset.patch) implemented again from
+# The derivative is the function of the fixed base (the frozen RTL with FIX_RTL_PATCHES) implemented again from
 # synthesis with clk_core at 1.25 ns on a smaller die of its own (specification "Compact derivative"). Its sources,
 # constraints, layout, checks and sign-off live in a folder of their own. The stages are the base's but for the
 # floorplan, which is a script of its own, and they run by a make of their own with the derivative's constraints and
 # settings. The base, its fix, its 800 MHz round and the 900 MHz grade build as before.
 COMPACT ?= build/compact
-COMPACT_RTL_PATCHES = eco/fix_reset.patch
+COMPACT_RTL_PATCHES = $(FIX_RTL_PATCHES)
 COMPACT_RTL = $(patsubst rtl/%,$(COMPACT)/rtl/%,$(FROZEN_RTL))
 COMPACT_SDC = $(COMPACT)/func.sdc
 COMPACT_SETTINGS = flow/compact.tcl

@@ -1,11 +1,11 @@
 # DENSE DERIVATIVE
-# The dense derivative is the function of the fixed base (the frozen RTL with eco/fix_reset.patch) at open-object
+# The dense derivative is the function of the fixed base (the frozen RTL with FIX_RTL_PATCHES) at open-object
 # capacity 192 (eco/dense_capacity.patch), implemented again from synthesis with clk_core at 1.25 ns as a drop-in
 # for the compact derivative: the compact derivative's die, core and pins (specification "Dense derivative"). It
 # runs the compact derivative's floorplan script and settings, with the few settings of flow/dense.tcl on top, and
 # the compact derivative's constraints. The other configurations build as before.
 DENSE ?= build/dense
-DENSE_RTL_PATCHES = eco/fix_reset.patch eco/dense_capacity.patch
+DENSE_RTL_PATCHES = $(FIX_RTL_PATCHES) eco/dense_capacity.patch
 DENSE_BENCH_PATCHES = eco/fix_bench.patch eco/dense_bench.patch
 DENSE_RTL = $(patsubst rtl/%,$(DENSE)/rtl/%,$(FROZEN_RTL))
 DENSE_SDC = $(DENSE)/func.sdc

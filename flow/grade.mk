@@ -1,21 +1,22 @@
-# SPEED GRADES
-# A speed grade is the function of the fixed base (the frozen RTL with eco/fix_reset.patch, and a grade's own RTL
-# patches where it has any) implemented again from synthesis at a shorter clk_core period, on the base's die and pins.
-# Its sources, constraints, layout, checks and sign-off live in a folder of its own, and the stages are the base's,
-# run by a make of their own with the grade's period, constraints patch and settings file. One set of rules serves
-# every grade; a grade differs only in the arguments of speed_grade below. The base, its fix and its 800 MHz round
-# build as before.
+# FIXED BASE AND SPEED GRADES
+# The fixed base and each speed grade are the fixed function (the frozen RTL with the patches of FIX_RTL_PATCHES, and
+# a grade's own RTL patches where it has any) implemented from synthesis on the base's die and pins, the fixed base at
+# the base's clk_core period and a grade at a shorter one. Each has its sources, constraints, layout, checks and
+# sign-off in a folder of its own, and the stages are the base's, run by a make of their own with the level's
+# period, constraints patch and settings file. One set of rules serves every level; a level differs only in the
+# arguments of speed_grade below. The base builds as before.
 #
 # Arguments: 1 short name (g900), 2 variable prefix (G900), 3 clk_core period in ps as the constraints write it,
-# 4 constraints patch, 5 settings file that the stage scripts read, 6 every settings file that it sources,
-# 7 sign-off configuration name (omu_900), 8 RTL patches, 9 bench patches, 10 sign-off alias (signoff-900).
+# 4 constraints patch (none for the base's constraints), 5 settings file that the stage scripts read, 6 every
+# settings file that it sources, 7 sign-off configuration name (omu_900), 8 RTL patches, 9 bench patches,
+# 10 sign-off alias (signoff-900).
 # A grade's make variables ($(2), $(2)_RTL, ...) may be set before this file is read, as flow/views.mk does.
 define speed_grade
 $(2) ?= build/$(1)
 $(2)_RTL_PATCHES = $(8)
 $(2)_BENCH_PATCHES = $(9)
 $(2)_RTL = $$(patsubst rtl/%,$$($(2))/rtl/%,$$(FROZEN_RTL))
-$(2)_SDC = $$($(2))/func.sdc
+$(2)_SDC = $(if $(4),$$($(2))/func.sdc,constraints/func.sdc)
 $(2)_SETTINGS = $(5)
 $(2)_SETTINGS_SOURCES = $(6)
 $(2)_PERIOD = $(3)
@@ -41,10 +42,12 @@ $$($(2))/rtl/omu.sv: $$($(2))/sources.key
 	touch $$@
 
 # The functional constraints at the grade's period; every other line is the base's.
+ifneq ($(4),)
 $$($(2)_SDC): constraints/func.sdc $(4)
 	@mkdir -p $$(@D)
 	patch -s -p1 -o - constraints/func.sdc < $(4) > $$@
 	grep -q '^set core_period $(3)$$$$' $$@
+endif
 
 $(1)-sources: $$($(2))/rtl/omu.sv $$($(2)_SDC)
 
@@ -166,14 +169,19 @@ $(1)-picture: $$($(2))/late/final.def flow/picture.tcl
 	convert $$($(2))/late/$(7)_routed.png -resize 900x900 -colors 64 doc/$(7)_routed.png
 endef
 
+# FIXED BASE
+# The base's constraints, and the base's settings with the outline and spare-cell rules of flow/fix.tcl. The fixed
+# bench is copied with the sources, for every level that runs it.
+$(eval $(call speed_grade,fix,FIX,1298.7,,flow/fix.tcl,flow/fix.tcl,omu_fix,$(FIX_RTL_PATCHES),$(FIX_BENCH_PATCHES),signoff-fix))
+
 # 900 MHZ SPEED GRADE (specification "Speed grade at 900 MHz")
 # The base's settings with the grade's spare-cell rules, and no RTL or bench patch of its own.
 $(eval $(call speed_grade,g900,G900,1111.1,constraints/func_900.patch,flow/grade_900.tcl,flow/grade_900.tcl,omu_900,\
-	eco/fix_reset.patch,,signoff-900))
+	$(FIX_RTL_PATCHES),,signoff-900))
 
 # 1 GHZ SPEED GRADE (specification "Speed grade at 1 GHz")
 # The 900 MHz grade's settings with those of flow/grade_1000.tcl on top.
-G1000_RTL_PATCHES_LIST ?= eco/fix_reset.patch
+G1000_RTL_PATCHES_LIST ?= $(FIX_RTL_PATCHES)
 G1000_BENCH_PATCHES_LIST ?=
 $(eval $(call speed_grade,g1000,G1000,1000.0,constraints/func_1000.patch,flow/grade_1000.tcl,\
 	flow/grade_900.tcl flow/grade_1000.tcl,omu_1000,$(G1000_RTL_PATCHES_LIST),$(G1000_BENCH_PATCHES_LIST),signoff-1000))

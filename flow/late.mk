@@ -7,7 +7,7 @@ PLACED ?= $(BUILD)/detail
 SYNTH_NETLIST ?= $(BUILD)/synth/omu.v
 LATE_COMMON = flow/late_setup.tcl flow/settings.tcl flow/checks.tcl $(FUNC_SDC) $(SETTINGS_SOURCES)
 
-.PHONY: cts route finish late-checks base-eq signoff-base signoff routed-picture spares-picture
+.PHONY: cts route finish late-checks base-eq signoff-base signoff routed-picture
 
 # Each stage reruns only when the content of its script, the shared files or the stage before it changes.
 $(LATE)/cts.key: $(PLACED).def $(SYNTH_NETLIST) $(LATE_COMMON) flow/cts.tcl FORCE
@@ -66,15 +66,16 @@ signoff-base: $(LATE)/final.def
 	$(MAKE) base-eq
 	$(SIGNOFF) run signoff/omu.toml --out build/signoff/omu $(SIGNOFF_FLAGS)
 
-# Everything from a clean checkout: the base from synthesis to GDS and its sign-off, the metal-only fix on it with
-# its proof and sign-off, then the 800 MHz round on the fixed base with its proof, change count and sign-off, the 900 MHz
-# and 1 GHz grades and the compact and dense derivatives, each from synthesis with its checks, proof and sign-off.
-# The stages that several levels read are built first: the routed base (the grades' frozen pins), the compact
-# derivative's floorplan (the dense derivative's outline) and the fixed bench. The levels then go in three lanes side
-# by side, each lane in order and on its own folders. Layout keeps its thread count, so that every database is the
-# same as in a serial run, and each whole sign-off gets SIGNOFF_CORES cores. A lane stops at its first failing step,
-# and the chain fails if any lane failed. Two lanes run at a time: three whole sign-offs side by side took up to
-# 45 GB of a 47 GB machine, and one was ended by the kernel when another job ran beside them.
+# Everything from a clean checkout: the base from synthesis to GDS and its sign-off, the fixed base from synthesis on
+# the base's die and pins with its checks, proof and sign-off, then the 800 MHz round on the fixed base with its proof,
+# change count and sign-off, the 900 MHz and 1 GHz grades and the compact and dense derivatives, each from synthesis
+# with its checks, proof and sign-off. The stages that several levels read are built first: the routed base (the
+# frozen pins of the fixed base and the grades), the compact derivative's floorplan (the dense derivative's outline)
+# and the fixed bench. The levels then go in three lanes, each lane in order and on its own folders. Layout keeps its
+# thread count, so that every database is the same as in a serial run, and each whole sign-off gets SIGNOFF_CORES
+# cores. A lane stops at its first failing step, and the chain fails if any lane failed. Two lanes run at a time:
+# three whole sign-offs side by side took up to 45 GB of a 47 GB machine, and one was ended by the kernel when another
+# job ran beside them.
 SIGNOFF_LANES ?= 2
 SIGNOFF_CORES ?= 7
 LANE_MAKE = $(MAKE) -j1 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)"
@@ -104,13 +105,7 @@ signoff-lane-derivatives:
 
 # PICTURE
 # doc/omu_routed.png is this picture of the fixed base, cut down to 900 pixels and 64 colours.
-routed-picture: $(FIX)/round/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen OMU_DEF=$(FIX)/round/final.def OMU_PICTURE=$(FIX)/round/omu_routed.png \
-		openroad -exit -no_init -threads 4 flow/picture.tcl > $(FIX)/round/picture.log 2>&1
-	convert $(FIX)/round/omu_routed.png -resize 900x900 -colors 64 doc/omu_routed.png
-
-# doc/omu_spares.png draws the spare clusters over the fixed base, with the spares that the fix used in red.
-spares-picture: $(FIX)/round/final.def flow/spares_picture.py
-	$(PYTHON) flow/spares_picture.py $(FIX)/round/final.def $(BUILD)/spares.txt $(FIX)/round/spares.svg \
-		--used $$(awk '/^FIX spare_c/ {print $$2}' $(FIX)/round/round.log)
-	convert $(FIX)/round/spares.svg -resize 900x900 -colors 64 doc/omu_spares.png
+routed-picture: $(FIX)/late/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen OMU_DEF=$(FIX)/late/final.def OMU_PICTURE=$(FIX)/late/omu_routed.png \
+		openroad -exit -no_init -threads 4 flow/picture.tcl > $(FIX)/late/picture.log 2>&1
+	convert $(FIX)/late/omu_routed.png -resize 900x900 -colors 64 doc/omu_routed.png

@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# The databases that are handed over, the base with the metal-only fix at 770 MHz, the 800 MHz round on it and
+# The databases that are handed over, the fixed base at 770 MHz, the 800 MHz round on it and
 # the 900 MHz and 1 GHz grades and the compact and dense derivatives each get a folder of views. The views are taken from the
 # databases as they stand and never rebuild them, so build them first (make fix, make eco, make g900-finish, make g1000-finish,
 # make compact-finish, make dense-finish).
@@ -62,7 +62,7 @@ $(3)_views = $$($(3)_libraries) $(1)/$(3).lef $(1)/$(3)_func.sdc $(1)/$(3)_shift
 	$(foreach kind,v spef def gds,$(1)/$(3).$(kind))
 endef
 
-$(eval $(call database_views,$(VIEWS),$(FIX)/round/final,omu,constraints/func.sdc))
+$(eval $(call database_views,$(VIEWS),$(FIX)/late/final,omu,constraints/func.sdc))
 $(eval $(call database_views,$(ECO_VIEWS),$$(ECO_FINAL),omu_eco,$(ECO)/func.sdc))
 $(eval $(call database_views,$(G900_VIEWS),$(G900)/late/final,omu_900,$(G900)/func.sdc))
 $(eval $(call database_views,$(G1000_VIEWS),$(G1000)/late/final,omu_1000,$(G1000)/func.sdc))

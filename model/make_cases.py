@@ -37,6 +37,13 @@ WIDENING_FIRST = 108
 REUSED = {192: (131, 138, 160, 191)}
 REUSED_SPACING = 8
 REUSED_NEW = (1700, 1740)
+# One-beat profiles that the profile wrap run starts with, so that its first full profile is number 65534, and
+# the lit rows of its objects, which give height 736.
+WRAP_ONE_BEAT = 65534
+WRAP_ROWS = (10, 4, 800)
+# Runs that start with one-beat profiles, and how many. The bench drives them from info words 12 and 13, so the
+# files hold only the profiles after them.
+ONE_BEAT = {'profile_wrap': WRAP_ONE_BEAT}
 
 
 # PROFILE BUILDING
@@ -78,6 +85,14 @@ class Builder:
         colour = options.pop('colour', (4, COLUMNS, 7, (seed if seed is not None else 37 * index + 5) % 1024))
         self.scenario.profiles.append(Profile(columns, gap=gap, colour=colour, **options))
         return index
+
+    def one_beat_profiles(self, count):
+        # The model takes a profile cut before its first beat as one without beats, so the gap of one cycle
+        # before each profile that follows stands for the beat that the bench drives.
+        columns = empty()
+        for k in range(count):
+            self.profile(columns, gap=None if k == 0 else 1, events=[(EVENT_SOP_EARLY, 0, 0, 0)],
+                         colour=(4, 0, 1, 0))
 
     def op(self, profile, offset, write, name_or_address, data=0, **options):
         address = ADDRESS[name_or_address] if isinstance(name_or_address, str) else name_or_address
@@ -698,14 +713,51 @@ def check_label_reuse(scenario, expected):
         raise ValueError(f'label_reuse: replay targets {sorted(missing)} are not handed out again')
 
 
+def run_profile_wrap():
+    """Objects across the wrap of the 16-bit profile number.
+
+    After the one-beat profiles the full profiles are numbers 65534, 65535, 0, 1, 2 and 3. The object at
+    columns 100 to 139 spans 65534 to 0. The one at 500 starts at 65535, meets a new object at 600 in profile
+    1 and absorbs it in profile 2. Unsigned bounds would give both records ymin 0 and ymax 65535.
+    """
+    run = Builder('profile_wrap')
+    run.one_beat_profiles(WRAP_ONE_BEAT)
+    plan = [
+        [(100, 139)],
+        [(100, 139), (500, 510)],
+        [(100, 139), (500, 510)],
+        [(500, 510), (600, 610)],
+        [(500, 610)],
+        [],
+    ]
+    for p, spans in enumerate(plan):
+        columns = empty()
+        for first, last in spans:
+            raise_line(columns, first, last, *WRAP_ROWS)
+        run.profile(columns, gap=1 if p == 0 else 0)
+    return run.build()
+
+
+def check_profile_wrap(scenario, expected):
+    numbers = [info['y'] for info in expected.frames[WRAP_ONE_BEAT:]]
+    if numbers != [65534, 65535, 0, 1, 2, 3]:
+        raise ValueError(f'profile_wrap: full profiles numbered {numbers}')
+    bounds = [(r['xmin'], r['xmax'], r['ymin'], r['ymax']) for r in map(decode_record, expected.records)]
+    if bounds != [(100, 139, 65534, 0), (500, 610, 65535, 2)]:
+        raise ValueError(f'profile_wrap: records with columns and profiles {bounds}')
+
+
 RUNS = {
     'workload': run_workload, 'merges': run_merges, 'capacity': run_capacity,
     'backpressure': run_backpressure, 'apb': run_apb, 'reset_core': run_reset_core,
     'reset_apb': run_reset_apb, 'framing': run_framing, 'peaks': run_peaks, 'colour': run_colour,
-    'single_points': run_single_points, 'label_reuse': run_label_reuse,
+    'single_points': run_single_points, 'label_reuse': run_label_reuse, 'profile_wrap': run_profile_wrap,
 }
 SIZED_RUNS = {'merges', 'capacity', 'label_reuse'}
-CHECKS = {'merges': check_merges, 'capacity': check_capacity, 'label_reuse': check_label_reuse}
+CHECKS = {
+    'merges': check_merges, 'capacity': check_capacity, 'label_reuse': check_label_reuse,
+    'profile_wrap': check_profile_wrap,
+}
 # runs made only at some capacities
 CAPACITY_RUNS = {'label_reuse': set(REUSED)}
 
@@ -731,28 +783,46 @@ def write_words(path, words, header, sparse=False, blocks=False):
                 out.write(f'{int(word):016x}\n')
 
 
+def one_beat_start(scenario, frames, count):
+    """Cycle of the first of a run's leading one-beat profiles, which must come one a cycle."""
+    first = frames[0]['sop']
+    for k, info in enumerate(frames[:count]):
+        if not info['cut'] or info['end'] != info['sop'] or info['sop'] != first + k \
+                or scenario.profiles[k].colour[1]:
+            raise ValueError(f'{scenario.name}: profile {k} is not a one-beat profile at cycle {first + k}')
+    if frames[count]['sop'] <= frames[count - 1]['sop']:
+        raise ValueError(f'{scenario.name}: profile {count} starts inside the last one-beat profile')
+    return first
+
+
 def write_case(scenario, expected, folder):
     folder.mkdir(parents=True, exist_ok=True)
     profiles = []
     pixels = []
     points = []
-    for index, profile in enumerate(scenario.profiles):
-        gaps = sum((gap & 3) << (2 * row) for row, gap in enumerate(profile.row_gaps))
+    lead = ONE_BEAT.get(scenario.name, 0)
+    one_beat_from = one_beat_start(scenario, expected.frames, lead) if lead else 0
+    for index, profile in enumerate(scenario.profiles[lead:], lead):
+        slot = index - lead
+        gap = profile.gap
+        if lead and slot == 0:
+            gap = expected.frames[index]['sop'] - expected.frames[index - 1]['sop'] - 1
+        gaps = sum((row_gap & 3) << (2 * row) for row, row_gap in enumerate(profile.row_gaps))
         events = [kind | row << 8 | beat << 16 | length << 32 for kind, row, beat, length in profile.events]
         events += [0] * (2 - len(events))
         start, count, step, seed = profile.colour
         colour = start | count << 16 | step << 32 | seed << 40
         values, counts = np.unique(profile.columns, return_counts=True)
         default = int(values[np.argmax(counts)])
-        profiles += [profile.gap, gaps] + events + [colour, default, 0, 0]
+        profiles += [gap, gaps] + events + [colour, default, 0, 0]
         for c, word in enumerate(profile.columns):
             if word != default:
-                pixels.append((index * COLUMNS + c, int(word) or EXPLICIT_ZERO))
+                pixels.append((slot * COLUMNS + c, int(word) or EXPLICIT_ZERO))
         window = expected.points.get(index)
         if window:
             block = [1 << 55 | int(rgb is not None) << 54 | height << 38 | label << 30 | (rgb or 0)
                      for height, label, rgb in window]
-            points.append((index * COLUMNS, block))
+            points.append((slot * COLUMNS, block))
     records = [beat for record in expected.records for beat in record]
     ops = []
     for op, (value, mask, error, waits) in zip(scenario.ops, expected.ops):
@@ -770,12 +840,14 @@ def write_case(scenario, expected, folder):
         if op.expect and not op.write and op.expect != value:
             raise ValueError(f'{scenario.name}: op at {op.start} expects {op.expect:#x}, model {value:#x}')
     ready = [start | mode << 48 for start, mode in scenario.ready]
-    info = [len(scenario.profiles), len(expected.records), len(scenario.ops), len(scenario.ready), expected.end,
-            scenario.reset_release, scenario.apb_reset_pclk, scenario.start,
+    info = [len(scenario.profiles) - lead, len(expected.records), len(scenario.ops), len(scenario.ready),
+            expected.end, scenario.reset_release, scenario.apb_reset_pclk, scenario.start,
             int(scenario.measure_profile_cycles), scenario.seed]
     if scenario.reset_sweep:
         address = ADDRESS[SWEEP_REGISTER]
         info += [scenario.reset_sweep, address | CONFIG[address][1] << 16 | CONFIG[address][2] << 32]
+    if lead:
+        info += [0] * (12 - len(info)) + [lead, one_beat_from]
     header = HEADER.format(options='' if scenario.capacity == OBJECT_CAPACITY else f' --capacity {scenario.capacity}')
     write_words(folder / 'info.hex', info, header)
     write_words(folder / 'profiles.hex', profiles, header)

@@ -232,7 +232,11 @@ class Entry:
             self.ymin, self.ymax, self.xmin, self.xmax = ymin, ymax, xmin, xmax
             self.fresh = False
         else:
-            self.ymin, self.ymax = min(self.ymin, ymin), max(self.ymax, ymax)
+            # Profile numbers wrap at 2^16: the earlier and the later of two are told as y' is.
+            if wrap_profile(ymin - self.ymin) < 0:
+                self.ymin = ymin
+            if wrap_profile(self.ymax - ymax) < 0:
+                self.ymax = ymax
             self.xmin, self.xmax = min(self.xmin, xmin), max(self.xmax, xmax)
 
     def add_run(self, run, y):

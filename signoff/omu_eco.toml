@@ -3,14 +3,14 @@ design = "designs/omu_eco.json"
 patience = 2
 
 [files]
-synth = "build/fix/synth/omu.v"
+synth = "build/fix/late/synth.v"
 def = "build/eco/round1/final.def"
 gds = "build/eco/round1/final.gds"
 
 # FROZEN BASE
-# The ECO changes cell sizes and thresholds only, on the routed base with the metal-only fix.
+# The ECO changes cell sizes and thresholds only, on the routed fixed base.
 [frozen]
-start = "build/fix/round/final.def"
+start = "build/fix/late/final.def"
 keep = ["ports", "pins", "outline", "logic", "clock_tree"]
 
 # GOALS

@@ -3,19 +3,16 @@ design = "designs/omu_fix.json"
 patience = 2
 
 [files]
-synth = "build/fix/synth/omu.v"
-def = "build/fix/round/final.def"
-gds = "build/fix/round/final.gds"
+synth = "build/fix/late/synth.v"
+def = "build/fix/late/final.def"
+gds = "build/fix/late/final.gds"
 
-# FROZEN BASE
-# The fix is made from spare cells in the metal and via layers alone: every cell, fill and tap of the routed base
-# stays where it was. Three spare flops of two clusters become clocked synchronizer stages, so the clock tree gains
-# three sinks. Only those three are exempt.
+# PLACE IN THE SOC
+# The fixed base is a layout of its own on the base's die, with every pin where the base has it.
 [frozen]
 start = "build/late/final.def"
-keep = ["ports", "pins", "outline", "base_layers", "placement", "clock_tree"]
-except = ["spare_c16_dff0", "spare_c16_dff1", "spare_c43_dff0"]
-reason = "the fix clocks spare_c16_dff0, spare_c16_dff1 and spare_c43_dff0 as the three-stage synchronizer that returns offline to clk_core"
+keep = ["ports", "pins", "outline"]
+reason = "the fixed base takes the same place in the SoC's floorplan as the base"
 
 # MODES
 [[mode]]
