@@ -10,6 +10,10 @@ error. The fix holds ``offline`` until pclk's synchronized view of it has come b
 three-stage synchronizer, and while a request is up (specification, "Resets"; design review S7). It is made
 from spare cells in the metal and via layers of the routed base.
 
+The round (``eco/fix.tcl``) made the fixed base of releases 1.1 to 1.5 and runs at commit ``cf1748b``
+(``make fix-signoff``). From the mend of the y bounds on, the fixed base is laid out from synthesis of the
+fixed RTL, and the round stays in the tree outside the build (run record "Y bounds across the profile wrap").
+
 The bench first
 ---------------
 
@@ -187,3 +191,33 @@ before edge 3``). The ``reset_core`` run grew from 147,936 to 222,343 cycles at 
 The bench's stimulus unit prints ``ERROR stimulus`` when it misses a planned cycle but counts no error, so
 such a miss would not fail a run of its own. The directed trials check their own t0. The bench itself is locked
 for release 1.2, so the weakness stays, listed with the README's known weaknesses.
+
+Frozen check by name
+--------------------
+
+The fixed base's sign-off configuration first exempted ``spare_c*_dff0`` and ``spare_c*_dff1`` from its frozen
+check, both plain flops of all 53 clusters, although the round clocks three of them. A move or clock hook-up of
+any of the other 103 would then have passed. At commit ``cf1748b`` the table names exactly
+``spare_c16_dff0``, ``spare_c16_dff1`` and ``spare_c43_dff0``, and its comment and reason give three sinks of
+two clusters. The fixed base's whole sign-off at that commit, from a clone with its own build folder
+(``make fix-signoff SIGNOFF_FLAGS="-j 7"``, 29 minutes):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 264 s
+         ports, pins, outline, base_layers, placement, clock_tree: 0 changes
+         listed: 0 frozen.except names that match no change
+         note: clock_tree: frozen.except allows 3 changes
+   SIGNOFF PASS omu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+On a copy of that routed DEF in which ``spare_c00_dff0``'s clock pin was moved from its tie net onto a clock
+leaf, the frozen check (``--only frozen``) fails with the list and passes with the old patterns:
+
+.. code-block:: text
+
+   list:      fail clock_tree: 1 changes: spare_c00_dff0 (was on spare_c00_tie1.L, is on clkbuf_leaf_225_clk_core.Y)
+   patterns:  PASS  frozen       7 of 7 items passed   (note: clock_tree: frozen.except allows 4 changes)
+
+A copy with the same flop moved by 0.54 um fails ``placement`` and ``base_layers`` with the list; the old
+patterns were not run on that copy.
+
