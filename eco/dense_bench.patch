@@ -74,7 +74,7 @@ diff -ru a/tb/omu_tb_points.sv b/tb/omu_tb_points.sv
    int     window_head = 0;
    int     window_tail = 0;
  
-@@ -48,13 +49,33 @@
+@@ -48,14 +49,34 @@
    longint last_pt_sop = -1;
    longint profile_cycles_max = -1;
  
@@ -102,6 +102,7 @@ diff -ru a/tb/omu_tb_points.sv b/tb/omu_tb_points.sv
      string test;
      if (!$value$plusargs("test=%s", test)) test = "";
      for (int i = 0; i < MAX_PROFILES * 2048; i++) points[i] = '0;
+     for (int i = 0; i < 16; i++) info[i] = '0;
      if (test != "") begin
 -      $readmemh({"tests/cases/", test, "/info.hex"}, info);
 -      $readmemh({"tests/cases/", test, "/points.hex"}, points);
@@ -110,7 +111,7 @@ diff -ru a/tb/omu_tb_points.sv b/tb/omu_tb_points.sv
        check_from = longint'(info[5]);
      end
    end
-@@ -82,6 +103,8 @@
+@@ -90,6 +111,8 @@
          reset_seen = 1;
          window_head = window_tail;
          latency_pending = 0;
@@ -119,7 +120,7 @@ diff -ru a/tb/omu_tb_points.sv b/tb/omu_tb_points.sv
        end
        beat = 0;
        row = 0;
-@@ -95,11 +118,15 @@
+@@ -103,11 +126,15 @@
            beat = 0;
            if (pix_sop && longint'(cycle) == dark_at) expect_dark(profile);
          end
@@ -135,7 +136,7 @@ diff -ru a/tb/omu_tb_points.sv b/tb/omu_tb_points.sv
              window_tail++;
            end
            last_t0 = longint'(cycle);
-@@ -142,6 +169,7 @@
+@@ -150,6 +177,7 @@
        column = int'(now - window_t0[window_head % MAX_WINDOWS] - longint'(POINT_LATENCY));
        index = window_profile[window_head % MAX_WINDOWS] * 2048 + column;
      end
@@ -226,4 +227,4 @@ diff -ru a/tb/omu_tb_stimulus.sv b/tb/omu_tb_stimulus.sv
 +    folder = {"tests/cases/dense/", test, "/"};
      for (int i = 0; i < MAX_PROFILES * 2048; i++) pixels[i] = '0;
      for (int i = 0; i < MAX_PROFILES * 8; i++) profiles[i] = '0;
-     if (test != "") begin
+     for (int i = 0; i < 16; i++) info[i] = '0;

@@ -312,7 +312,15 @@ diff -ru a/tb/omu_tb_points.sv b/tb/omu_tb_points.sv
    input logic        rst_core_n,
    input logic        pix_valid,
    input logic        pix_sop,
-@@ -63,6 +64,23 @@
+@@ -51,6 +52,7 @@
+     string test;
+     if (!$value$plusargs("test=%s", test)) test = "";
+     for (int i = 0; i < MAX_PROFILES * 2048; i++) points[i] = '0;
++    for (int i = 0; i < 16; i++) info[i] = '0;
+     if (test != "") begin
+       $readmemh({"tests/cases/", test, "/info.hex"}, info);
+       $readmemh({"tests/cases/", test, "/points.hex"}, points);
+@@ -63,6 +65,23 @@
      if (errors <= 30) $display("ERROR points cycle %0d: %s", cycle, what);
    endtask
  
@@ -330,13 +338,13 @@ diff -ru a/tb/omu_tb_points.sv b/tb/omu_tb_points.sv
 +  // are counted below it.
 +  initial begin
 +    #0;
-+    if (!$isunknown(info[12])) profile -= int'(info[12]);
++    profile -= int'(info[12]);
 +  end
 +
    // INPUT SIDE, sampled where the design samples it
    always @(posedge clk_core) begin
      if (!rst_core_n) begin
-@@ -82,6 +100,7 @@
+@@ -82,6 +101,7 @@
            profile++;
            row = 0;
            beat = 0;
@@ -363,7 +371,15 @@ diff -ru a/tb/omu_tb_stimulus.sv b/tb/omu_tb_stimulus.sv
  
    // LOAD
    initial begin
-@@ -98,8 +100,10 @@
+@@ -42,6 +44,7 @@
+     folder = {"tests/cases/", test, "/"};
+     for (int i = 0; i < MAX_PROFILES * 2048; i++) pixels[i] = '0;
+     for (int i = 0; i < MAX_PROFILES * 8; i++) profiles[i] = '0;
++    for (int i = 0; i < 16; i++) info[i] = '0;
+     if (test != "") begin
+       $readmemh({folder, "info.hex"}, info);
+       $readmemh({folder, "profiles.hex"}, profiles);
+@@ -98,8 +101,10 @@
        pix_sol = 0;
        pix_data = '0;
      end
@@ -375,7 +391,7 @@ diff -ru a/tb/omu_tb_stimulus.sv b/tb/omu_tb_stimulus.sv
    endtask
  
    // PIXEL STREAM
-@@ -113,6 +117,22 @@
+@@ -113,6 +118,22 @@
      #0;
      hold_until = longint'(info[5]);
      next = longint'(info[7]);
@@ -383,7 +399,7 @@ diff -ru a/tb/omu_tb_stimulus.sv b/tb/omu_tb_stimulus.sv
 +    // one-beat profiles
 +    // A run may start with info[12] profiles of one beat each, one a cycle from cycle info[13] on, which
 +    // the files do not hold; profile 0's gap then counts from the cycle after the last of them.
-+    if (!$isunknown(info[12]) && info[12] != 0) begin
++    if (info[12] != 0) begin
 +      next = longint'(info[13]);
 +      for (longint k = 0; k < longint'(info[12]); k++) begin
 +        goto_cycle(next);
@@ -398,7 +414,7 @@ diff -ru a/tb/omu_tb_stimulus.sv b/tb/omu_tb_stimulus.sv
      for (int p = 0; p < profile_count; p++) begin
        automatic bit stop = 0;
        next += longint'(profiles[p * 8]);
-@@ -167,6 +187,29 @@
+@@ -167,6 +188,29 @@
      end
    end
  
