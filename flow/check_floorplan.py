@@ -524,7 +524,7 @@ def check(floorplan, placed, settings, sizes, outputs, checker, clusters=None, r
                 master = placed["components"][component][0]
                 if pin == "SI" and component in scan:
                     flops.append(component)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and (component, "Y") in net_of_pin:
+                elif pin == "A" and re.match(r"(CK)?(BUF|INV|HB)", master) and (component, "Y") in net_of_pin:
                     todo.append(net_of_pin[(component, "Y")])
         return flops, ports
 

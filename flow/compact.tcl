@@ -31,6 +31,14 @@ set port_budgets_on_wires 1
 # 11 ps). The scan input paths alone keep 25 ps in hand.
 set route_scan_hold_margin 25
 
+# CLOCK TREE
+# The sign-off holds every register on a port path within 62.5 ps of the mean clock arrival. On the layout of
+# the mended RTL the memory latency step fed the eight state bank clock buffers of the lanes from one west trunk
+# net of 216 um, and the pixel input registers came out up to 63.4 ps after the mean at SS (u_pixel_in.beat_sop),
+# as in the dense derivative's and the 1 GHz grade's first trees. The memory clock buffers stay on the leaves of
+# the registers that talk to them, as in the 1 GHz grade.
+set memory_latency_passes 0
+
 # SPARE CELLS
 # Global placement leaves some cells over the memories, and a center that must move went to the nearest register
 # even where that register stood over a memory. On the second derivative two clusters for reach moved so to
