@@ -77,8 +77,7 @@
       "+test=peaks",
       "+test=colour",
       "+test=single_points",
-      "+test=label_reuse",
-      "+test=profile_wrap"
+      "+test=label_reuse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,7 +19,8 @@ DENSE_MAKE = $(MAKE) --no-print-directory BUILD=$(DENSE)/flow LATE=$(DENSE)/late
 
 .PHONY: dense-cases dense-sources dense-synth dense-floorplan dense-place dense-detail dense-finish dense-checks dense-maps \
 	dense-check-floorplan dense-check-floorplan-bad dense-eq dense-signoff dense-try dense-bench dense-picture \
-	dense-ci dense-skew dense-skew-bad dense-groups dense-label-loop dense-label-loop-bad dense-regions dense-tree signoff-dense
+	dense-ci dense-skew dense-skew-bad dense-groups dense-label-loop dense-label-loop-bad dense-regions dense-tree signoff-dense \
+	dense-bench-wrap
 
 # SOURCES
 # The RTL and the bench are copies with their patches applied; the bench reads the cases that the model writes at
@@ -141,6 +142,27 @@ dense-try: dense-finish
 dense-bench: dense-sources
 	$(SIGNOFF) run signoff/omu_dense.toml --only design,bench --out $(BUILD)/signoff-dense-bench
 
+# PROFILE NUMBER WRAP
+# The sign-off takes twelve runs of a bench at most, and the dense bench has twelve without profile_wrap, so that
+# run goes here: it must pass on the dense RTL and fail on a copy with the mend of the y bounds taken out, on the
+# two records' beat 0 and on the open-objects count that their wrong spans give.
+DENSE_WRAP ?= build/dense-wrap
+dense-bench-wrap: dense-sources $(CHECKS_BUILD)/cells.v
+	rm -rf $(DENSE_WRAP) && mkdir -p $(DENSE_WRAP)
+	cp -r $(DENSE)/rtl $(DENSE_WRAP)/
+	patch -s -R -d $(DENSE_WRAP) -p1 < eco/fix_bounds.patch
+	! grep -q y_first $(DENSE_WRAP)/rtl/omu_feature.sv
+	$(FIX_BENCH_RUN) --failed "ERROR" --log $(DENSE_WRAP)/mended.log -- $(SIMULATE_CHECK) omu_tb $(CHECKS_BUILD)/cells.v \
+		$(MACRO_MODELS) $(DENSE_RTL) $(addprefix $(DENSE)/tb/,$(FIX_BENCH_FILES)) +test=profile_wrap
+	! $(FIX_BENCH_RUN) --log $(DENSE_WRAP)/unmended.log -- $(SIMULATE_CHECK) omu_tb $(CHECKS_BUILD)/cells.v $(MACRO_MODELS) \
+		$(patsubst $(DENSE)/%,$(DENSE_WRAP)/%,$(DENSE_RTL)) $(addprefix $(DENSE)/tb/,$(FIX_BENCH_FILES)) +test=profile_wrap \
+		> $(DENSE_WRAP)/unmended.out 2>&1
+	test $$(grep -c -E '^ERROR records cycle [0-9]+: record [01] \(label [12]\) beat 0: ' $(DENSE_WRAP)/unmended.log) -eq 2
+	test $$(grep -c -E '^ERROR records: 2 records hold profile ' $(DENSE_WRAP)/unmended.log) -eq 2
+	test $$(grep -c '^ERROR' $(DENSE_WRAP)/unmended.log) -eq 4
+	grep -E '^run profile_wrap: .*, 4 errors$$' $(DENSE_WRAP)/unmended.log
+	grep -x 'BENCH FAIL' $(DENSE_WRAP)/unmended.log
+
 dense-signoff: dense-finish compact-finish
 	$(MAKE) dense-bumps
 	$(MAKE) dense-checks
@@ -156,6 +178,7 @@ signoff-dense: dense-signoff
 dense-ci: dense-detail
 	$(MAKE) dense-cases
 	$(MAKE) dense-bench
+	$(MAKE) dense-bench-wrap
 	$(PYTHON) flow/outline_digest.py $(DENSE)/flow/detail.def --expect flow/compact_outline.sha256
 	$(DENSE_MAKE) $(DENSE_CHECK) SAME_PINS_DEF=$(COMPACT)/flow/floorplan.def check-floorplan
 	! $(DENSE_MAKE) $(DENSE_CHECK) SAME_PINS_DEF=$(COMPACT)/flow/floorplan.def check-floorplan-bad \
