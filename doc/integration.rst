@@ -3,9 +3,10 @@ Integration notes
 
 The OMU is one hard block, instantiated four times in the vision SoC, one per laser camera. Each copy is
 placed with its west edge towards the sensor receiver and its east edge towards the ejector scheduler.
-Six layouts of the block are handed over, each as the same set of views. The first is the base, closed at
-1.2987 ns, with the metal-only fix of the core reset made from its spare cells. The second is the 800 MHz
-round on it, which swaps thresholds to reach 1.25 ns without moving a cell or a wire. The third is the
+Six layouts of the block are handed over, each as the same set of views. All six carry the fixed function:
+the frozen RTL with the fix of the core reset and the mend of the y bounds across the profile number's wrap.
+The first is the fixed base, closed at 1.2987 ns, a layout of its own on the base's die and pins. The second
+is the 800 MHz round on it, which swaps thresholds to reach 1.25 ns without moving a cell or a wire. The third is the
 900 MHz speed grade, a layout of its own at 1.1111 ns with the same function, die and pins, which takes the
 same place in the SoC's floorplan as the other two. The fourth is the compact derivative, a layout of its own
 at 1.25 ns with the same function and ports on a die 23.7% smaller, whose outline and pin places are its own
@@ -35,9 +36,9 @@ delay. The block's constraints hold 38 ps of setup and 8 ps of hold uncertainty 
 jitter or skew at the pin beyond that must be covered by the SoC's own margins. The views also carry the
 minimum pulse width and the minimum period at each clock pin, and the view check of ``make views`` fails
 when a view's minimum period exceeds its layout's clock period. The grade's views are the only ones that
-allow clk_core at 1.1111 ns (they state 1,064.7 ps at SS); the base's views need 1,252.6 ps at SS and the
-800 MHz round's 1,230.0 ps, so the SoC must take the grade's layout for a 900 MHz part. Only the 1 GHz
-grade's views allow clk_core at 1.0 ns (967.4 ps at SS).
+allow clk_core at 1.1111 ns (they state 1,073.5 ps at SS); the fixed base's views need 1,249.3 ps at SS and
+the 800 MHz round's 1,229.9 ps, so the SoC must take the grade's layout for a 900 MHz part. Only the 1 GHz
+grade's views allow clk_core at 1.0 ns (960.5 ps at SS).
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The two clocks are never timed against each
 other. Every crossing goes through a two-flop synchronizer or is held stable by a handshake, and carries a
@@ -52,7 +53,7 @@ so its logic enters and leaves reset two clock edges after the pin. A reset of o
 at any time, with one rule for the core reset, and the specification ("Resets") gives what each does. The
 two resets may overlap in any order, and once both have ended, each domain is as its own reset leaves it.
 
-In the hand-off databases, which carry the metal-only fix of the core reset, ``rst_core_n`` must stay high for
+In the hand-off databases, which carry the fixed core reset, ``rst_core_n`` must stay high for
 at least six pclk cycles (60 ns at 100 MHz) between two core resets. The SoC's reset controller must keep this
 spacing, for instance by a counter on pclk that holds off a new core reset request. When it is broken, the
 acknowledgement of the earlier reset can still be up in clk_core as the later one ends, and it then lets the
@@ -91,13 +92,11 @@ Power
 The block runs from one supply of 0.7 V. The SoC feeds the block's M9 straps from bumps assumed at a
 50 um pitch on each rail, each modelled by its footprint on the straps. The static drop within the block
 must stay within 3% of the supply per rail, and this 3% is the block's share of the chip's drop budget.
-In the release runs of 1.1 (run record "Release runs of the base and the ECO", section "Release 1.1") the
-block took 1.63% (11.4 mV) on its worst rail at 770 MHz, with and without the fix, and 1.68% (11.8 mV) at
-800 MHz. The 900 MHz grade took 1.84% (12.9 mV) in its record run (run record "900 MHz speed grade"), and the
-compact derivative 1.93% (13.5 mV) from 20 bumps a rail on its smaller grid (run record "Compact derivative"),
-and the dense derivative 1.92% (13.4 mV) on the same grid (run record "Dense derivative"). The 1 GHz grade,
-on the base's grid and bumps, took 2.01% (14.0 mV) in its record run (run record "1 GHz speed grade").
-All are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
+In the record runs of this release (run record "Y bounds across the profile wrap") the fixed base took 1.63%
+(11.4 mV) on its worst rail at 770 MHz and 1.68% (11.8 mV) after the 800 MHz round, the 900 MHz grade 1.84%
+(12.9 mV) and the 1 GHz grade 2.01% (14.0 mV) on the same grid and bumps, and the compact and dense
+derivatives 1.94% (13.6 mV) and 1.93% (13.5 mV) from 20 bumps a rail on their smaller grid. The base without
+the fixes took 1.63% (11.4 mV) in its release run of 1.5. All are estimates, as explained below. The drop in the SoC's own grid and bumps adds to the
 block's, so the SoC must keep its share within what remains of the chip's budget after the block's 3%.
 
 The memories' power in the sign-off has two parts. Their Liberty views carry some internal power of their
@@ -115,13 +114,23 @@ estimate for each instance on top:
    fakeregfile_64x64  1     1.0 mW     1.0 mW
    ================== ===== ========== ===========
 
-In the release run of the base the memories came to 95.4 mW, so 48.4 mW from their views and the 47 mW
-above, and 97.1 mW at 800 MHz. The views are the platform's stand-ins, not characterized memories, and the 47 mW are estimates, so
-both parts are estimates. Because the two parts may describe the same power twice, the memories' share, the
-block's total (108.4 mW for the base, 108.4 mW with the fix, 110.7 mW after the 800 MHz round and
-118.1 mW for the 900 MHz grade, with 103.0 mW in its memories, 110.8 mW for the compact derivative and
-113.6 mW for the dense derivative, each with 97.2 mW in its memories, and 126.1 mW for the 1 GHz grade, with
-109.0 mW in its memories, all at TT) and the drops above, which the same currents drive, most likely err high.
+In the record run of the fixed base the memories came to 95.4 mW, so 48.4 mW from their views and the 47 mW
+above, and 97.1 mW at 800 MHz. The views are the platform's stand-ins, not characterized memories, and the
+47 mW are estimates, so both parts are estimates. Because the two parts may describe the same power twice, the
+memories' share, the block's total and the drops above, which the same currents drive, most likely err high:
+
+.. table:: Power at TT (estimates, record runs of this release)
+
+   ============== ============ ==============
+   layout         block        its memories
+   ============== ============ ==============
+   fixed base     108.5 mW     95.4 mW
+   800 MHz round  110.7 mW     97.1 mW
+   900 MHz grade  118.2 mW     103.0 mW
+   1 GHz grade    126.2 mW     109.0 mW
+   compact        110.5 mW     97.2 mW
+   dense          113.8 mW     97.2 mW
+   ============== ============ ==============
 
 Test
 ----
@@ -134,29 +143,31 @@ the clock while ``scan_en`` is 1.
 Spare cells
 -----------
 
-The layout carries 53 clusters of spare cells, 954 cells in all, for fixes in the metal and via layers
-alone (specification, "Spare cells"). Every cluster holds the same 18 cells, all LVT: two ``INVx2``, one
-``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
-``OAI22x1``, ``AO22x1`` and ``XOR2x1``, two ``DFFHQNx1``, one ``SDFHx1`` and two ``TIELOx1``. The cells
-are named ``spare_cNN_KIND`` (``spare_c16_nand0``), their inputs sit on the tie nets ``spare_cNN_tie0_low``
-and ``spare_cNN_tie1_low``, and their outputs are open. The metal-only fix of release 1.1 uses eight of them
-(run record "Metal-only fix of the core reset"); the rest are free in both hand-off databases.
+The fixed base carries 61 clusters of spare cells, 1,098 cells in all, for fixes in the metal and via
+layers alone (specification, "Spare cells"). Every cluster holds the same 18 cells, all LVT: two
+``INVx2``, one ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``,
+``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``XOR2x1``, two ``DFFHQNx1``, one ``SDFHx1`` and two
+``TIELOx1``. The cells are named ``spare_cNN_KIND`` (``spare_c16_nand0``), their inputs sit on the tie nets
+``spare_cNN_tie0_low`` and ``spare_cNN_tie1_low``, and their outputs are open. No spare is used in any
+hand-off database, and the 800 MHz round keeps the fixed base's clusters.
 
 A metal-only fix takes its cells from the nearest clusters that still have them unused, moves their input
 pins from the tie nets to the signals of the fix, clocks a spare flop from the leaf net of the registers it
 works with (an ungated one for a synchronizer stage), lifts the dont_touch of the gates it uses for the
 rewiring and sets it again, and routes only the nets whose pins changed. No cell, fill or tap moves. The
-fix round of this release (``eco/fix.tcl``) is the pattern to follow; its sign-off configuration freezes the
-base's layers and lists by name exactly the spare flops that join the clock tree.
+metal-only fix of the core reset on the routed base (``eco/fix.tcl``, which runs at commit ``cf1748b``,
+run record "Metal-only fix of the core reset") is the pattern to follow. It used eight spares, and its
+sign-off configuration froze the base's layers and listed by name exactly the three spare flops that
+joined the clock tree.
 
-The 900 MHz grade is a layout of its own and carries 60 clusters, 1,080 cells, of the same mix: 34 by bin,
-10 over the risk units and 16 for reach, more than the base because its settings count the free rows as
-logic for the reach (specification, "Speed grade at 900 MHz"). Its list is ``build/g900/flow/spares.txt``,
-written by the same stage; none of its spares is used. A fix of the base does not carry over to the grade
-cell for cell, since the clusters stand elsewhere.
+The 900 MHz grade carries 60 clusters, 1,080 cells, of the same mix: 34 by bin, 10 over the risk units and
+16 for reach. Like the fixed base, its settings count the free rows as logic for the reach (specification,
+"Speed grade at 900 MHz"). Its list is ``build/g900/flow/spares.txt``, written by the same stage; none of
+its spares is used. A fix of one layout does not carry over to another cell for cell, since the clusters
+stand elsewhere.
 
-The base's clusters stand as the spare cell stage placed them on the frozen RTL (the list
-``build/flow/spares.txt`` that the stage writes; legalization moves a cell at most 15 um from its
+The fixed base's clusters stand as the spare cell stage placed them on the fixed RTL (the list
+``build/fix/flow/spares.txt`` that the stage writes; legalization moves a cell at most 15 um from its
 cluster's center):
 
 .. table:: Spare clusters
@@ -164,59 +175,67 @@ cluster's center):
    ========== =============== ==============================
    cluster    center (um)     placed for
    ========== =============== ==============================
-   spare_c00  26.4, 28.2      logic of bin 0,0
-   spare_c01  25.9, 63.6      logic of bin 0,1
-   spare_c02  25.7, 100.8     logic of bin 0,2
-   spare_c03  23.9, 151.1     logic of bin 0,3
-   spare_c04  25.3, 191.6     logic of bin 0,4
-   spare_c05  26.4, 224.6     logic of bin 0,5
-   spare_c06  78.8, 38.1      logic of bin 1,0
-   spare_c07  80.9, 61.6      logic of bin 1,1
-   spare_c08  82.7, 104.1     logic of bin 1,2
-   spare_c09  81.1, 154.7     logic of bin 1,3
-   spare_c10  111.1, 26.7     logic of bin 2,0
-   spare_c11  106.9, 62.7     logic of bin 2,1
-   spare_c12  113.4, 110.9    logic of bin 2,2
-   spare_c13  90.8, 136.2     logic of bin 2,3
-   spare_c14  148.7, 22.2     logic of bin 3,0
-   spare_c15  148.9, 58.6     logic of bin 3,1
-   spare_c16  151.4, 107.4    logic of bin 3,2
-   spare_c17  151.6, 144.1    logic of bin 3,3
-   spare_c18  180.4, 23.3     logic of bin 4,0
-   spare_c19  188.7, 61.4     logic of bin 4,1
-   spare_c20  208.6, 106.8    logic of bin 4,2
-   spare_c21  209.4, 149.4    logic of bin 4,3
-   spare_c22  207.3, 190.4    logic of bin 4,4
-   spare_c23  207.3, 227.5    logic of bin 4,5
-   spare_c24  252.9, 28.3     logic of bin 5,0
-   spare_c25  230.7, 70.4     logic of bin 5,1
-   spare_c26  241.3, 106.7    logic of bin 5,2
-   spare_c27  242.2, 150.0    logic of bin 5,3
-   spare_c28  242.5, 189.8    logic of bin 5,4
-   spare_c29  239.9, 226.3    logic of bin 5,5
-   spare_c30  256.4, 32.7     logic of bin 6,0
-   spare_c31  263.5, 71.8     logic of bin 6,1
-   spare_c32  270.0, 104.7    logic of bin 6,2
-   spare_c33  262.0, 141.4    logic of bin 6,3
-   spare_c34  146.9, 26.9     label decision loop (1 of 2)
-   spare_c35  254.7, 65.9     label decision loop (2 of 2)
-   spare_c36  249.5, 98.0     record combine (1 of 2)
-   spare_c37  240.3, 175.8    record combine (2 of 2)
-   spare_c38  27.3, 196.1     state banks of lane 0
-   spare_c39  25.9, 158.2     state banks of lane 1
-   spare_c40  24.8, 92.1      state banks of lane 2
-   spare_c41  27.8, 51.2      state banks of lane 3
-   spare_c42  150.6, 88.4     APB and registers (1 of 2)
-   spare_c43  151.7, 119.5    APB and registers (2 of 2)
-   spare_c44  109.9, 239.2    reach, farthest logic 91.7 um
-   spare_c45  155.1, 180.8    reach, farthest logic 54.1 um
-   spare_c46  155.0, 232.2    reach, farthest logic 47.3 um
-   spare_c47  92.4, 194.9     reach, farthest logic 44.4 um
-   spare_c48  288.2, 63.3     reach, farthest logic 38.6 um
-   spare_c49  28.2, 12.8      reach, farthest logic 37.5 um
-   spare_c50  50.9, 123.6     reach, farthest logic 37.3 um
-   spare_c51  205.1, 29.1     reach, farthest logic 36.3 um
-   spare_c52  4.2, 132.0      reach, farthest logic 34.5 um
+   spare_c00  25.1, 27.9      logic of bin 0,0
+   spare_c01  25.5, 63.4      logic of bin 0,1
+   spare_c02  26.1, 99.2      logic of bin 0,2
+   spare_c03  25.5, 150.5     logic of bin 0,3
+   spare_c04  25.1, 190.9     logic of bin 0,4
+   spare_c05  25.5, 226.0     logic of bin 0,5
+   spare_c06  81.2, 37.5      logic of bin 1,0
+   spare_c07  80.1, 59.5      logic of bin 1,1
+   spare_c08  88.5, 107.1     logic of bin 1,2
+   spare_c09  56.5, 162.8     logic of bin 1,3
+   spare_c10  109.0, 26.1     logic of bin 2,0
+   spare_c11  107.8, 62.4     logic of bin 2,1
+   spare_c12  117.8, 109.3    logic of bin 2,2
+   spare_c13  88.2, 138.3     logic of bin 2,3
+   spare_c14  111.5, 226.2    logic of bin 2,5
+   spare_c15  148.7, 28.0     logic of bin 3,0
+   spare_c16  148.5, 59.3     logic of bin 3,1
+   spare_c17  151.9, 105.0    logic of bin 3,2
+   spare_c18  152.1, 163.3    logic of bin 3,3
+   spare_c19  151.8, 187.9    logic of bin 3,4
+   spare_c20  152.3, 227.8    logic of bin 3,5
+   spare_c21  188.9, 25.6     logic of bin 4,0
+   spare_c22  185.5, 55.4     logic of bin 4,1
+   spare_c23  210.8, 113.9    logic of bin 4,2
+   spare_c24  210.9, 144.5    logic of bin 4,3
+   spare_c25  210.8, 189.7    logic of bin 4,4
+   spare_c26  211.0, 228.8    logic of bin 4,5
+   spare_c27  257.0, 29.6     logic of bin 5,0
+   spare_c28  244.6, 76.1     logic of bin 5,1
+   spare_c29  244.8, 105.2    logic of bin 5,2
+   spare_c30  244.5, 149.1    logic of bin 5,3
+   spare_c31  244.5, 191.3    logic of bin 5,4
+   spare_c32  244.1, 225.5    logic of bin 5,5
+   spare_c33  257.6, 32.8     logic of bin 6,0
+   spare_c34  257.1, 68.5     logic of bin 6,1
+   spare_c35  268.0, 105.2    logic of bin 6,2
+   spare_c36  261.4, 141.8    logic of bin 6,3
+   spare_c37  176.4, 33.4     label decision loop (1 of 2)
+   spare_c38  250.5, 75.5     label decision loop (2 of 2)
+   spare_c39  250.5, 118.2    record combine (1 of 2)
+   spare_c40  211.1, 206.8    record combine (2 of 2)
+   spare_c41  25.1, 193.5     state banks of lane 0
+   spare_c42  25.3, 159.3     state banks of lane 1
+   spare_c43  25.2, 91.9      state banks of lane 2
+   spare_c44  25.6, 52.8      state banks of lane 3
+   spare_c45  150.6, 66.4     APB and registers (1 of 2)
+   spare_c46  152.3, 99.4     APB and registers (2 of 2)
+   spare_c47  68.2, 208.2     reach, farthest logic 45.5 um
+   spare_c48  104.2, 180.2    reach, farthest logic 44.8 um
+   spare_c49  224.2, 12.2     reach, farthest logic 41.3 um
+   spare_c50  280.2, 12.2     reach, farthest logic 40.2 um
+   spare_c51  288.2, 52.2     reach, farthest logic 39.5 um
+   spare_c52  60.2, 8.2       reach, farthest logic 39.4 um
+   spare_c53  48.2, 124.2     reach, farthest logic 37.1 um
+   spare_c54  8.2, 128.2      reach, farthest logic 35.2 um
+   spare_c55  206.6, 43.8     reach, farthest logic 34.6 um
+   spare_c56  152.3, 129.5    reach, farthest logic 34.6 um
+   spare_c57  58.7, 83.1      reach, farthest logic 34.3 um
+   spare_c58  84.2, 236.2     reach, farthest logic 34.2 um
+   spare_c59  211.3, 78.6     reach, farthest logic 33.9 um
+   spare_c60  117.8, 127.8    reach, farthest logic 33.4 um
    ========== =============== ==============================
 
 Compact derivative
@@ -247,10 +266,10 @@ base's order along that edge, but the pins stand closer together:
    ======== ======= ================= ==========================================================================
 
 The buses interleave as in the base; the LEF and DEF views give every pin. The derivative's own grid is fed
-from 20 bumps a rail at the same 50 um pitch, and its drop was 1.93% (13.5 mV) on the worst rail. Its
+from 20 bumps a rail at the same 50 um pitch, and its drop was 1.94% (13.6 mV) on the worst rail. Its
 timing views are those of a layout of its own (section "Views" below), so the SoC balances its tree to them
-when it takes the derivative. Its spare clusters (43, 774 cells) stand elsewhere than the base's, so a
-metal-only fix made for the base does not carry over to it.
+when it takes the derivative. Its spare clusters (41, 738 cells) stand elsewhere than the fixed base's, so a
+metal-only fix made for one does not carry over to the other.
 
 Dense derivative
 ----------------
@@ -268,7 +287,7 @@ The SoC's software and test program must tell the two derivatives apart by the l
 ``ID`` register reads 0x4F4D5501 in both. The scan chains are longer (8 chains of 17,632 flops in all, the
 seven clk_core chains 2,503 to 2,509 flops long, against 15,072 flops and 2,143 a chain in the compact
 derivative), so shift takes about 17% more cycles and the chain description differs. Its grid and bumps are
-the compact derivative's, and its drop was 1.92% (13.4 mV) on the worst rail, its power 113.6 mW at TT (an
+the compact derivative's, and its drop was 1.93% (13.5 mV) on the worst rail, its power 113.8 mW at TT (an
 estimate). Its spare clusters (43, 774 cells) are its own. Its timing views differ from the compact
 derivative's (section "Views" below), so the SoC balances its tree to the dense derivative's own views when it
 takes it.
@@ -282,17 +301,17 @@ routed layout to the base's pins and outline. Its function, ports, registers, re
 are the fixed block's, and so are the cycle counts: L = 22 at every point, 16,384 cycles a profile, so
 61,035 profiles/s at 1 GHz. The port budgets are the base's shares of the period (450 ps for the west
 inputs, 500 ps for the east outputs and ``rec_ready`` at 1 ns), counted from the mean clock arrival, and the
-registers on port paths lie within 10.4 ps of that mean at SS (bound 50 ps). 6.7% of its standard cells are
-SLVT (cap 32%), which raises its leakage little (2.83 mW at TT against 2.79 mW in the 900 MHz grade). Its
-memories are clocked 9 to 52 ps after its registers, and the hold into them at FF is its thinnest margin
-(+9.2 ps at sign-off). Its 59 spare clusters (1,062 cells) are its own. Its timing views differ from the
+registers on port paths lie within 7.8 ps of that mean at SS (bound 50 ps). 4.9% of its standard cells are
+SLVT (cap 32%), which raises its leakage little (2.82 mW at TT against 2.80 mW in the 900 MHz grade). Its
+memories are clocked 10 to 62 ps after the mean of its registers, and its thinnest margin is hold at FF
+(+8.2 ps at sign-off, on a scan path into a lane). Its 58 spare clusters (1,044 cells) are its own. Its timing views differ from the
 other layouts' (section "Views" below), so the SoC balances its tree to the 1 GHz grade's own views when it
 takes it.
 
 Views
 -----
 
-``make views`` writes the views of the six hand-off layouts: the base with the metal-only fix, signed off
+``make views`` writes the views of the six hand-off layouts: the fixed base, signed off
 at 770 MHz, into ``build/fix/views``, the 800 MHz round on it into ``build/eco/views``, the 900 MHz grade
 into ``build/g900/views``, the 1 GHz grade into ``build/g1000/views``, the compact derivative into
 ``build/compact/views`` and the dense derivative into ``build/dense/views`` (``FIX``, ``ECO``, ``G900``,
@@ -305,22 +324,31 @@ job per corner, because a session with several corners loaded gives the fast vie
 clock-to-output and so hides hold misses at the top. The SDC of each mode and the LEF come from sessions of
 their own at SS.
 
-The grade's views differ from the base's in their timing, since it is a layout of its own. Its clk_core
-tree delay is 358.4 ps at SS (base with the fix 378.2 ps), 265.7 ps at TT (277.2) and 216.1 ps at FF
-(220.4), its pclk tree delay 102.7 ps at SS (73.3), and ``rec_valid`` leaves 543.2 ps after clk_core at SS
-into 10 fF (550.8). The SoC balances its tree to the grade's own views when it takes the grade. The 1 GHz
-grade's clk_core tree delay is 357.4 ps at SS, 271.0 ps at TT and 221.9 ps at FF, its pclk tree delay
-70.2 ps at SS, ``rec_valid`` leaves 520.3 ps after clk_core at SS into 10 fF, and its clk_core pin allows
-967.4 ps at SS (``make views-1000`` on the signed-off layout of the record run).
+Each layout's views carry its own timing, so the SoC balances its tree to the views of the layout it
+takes. ``make views`` on the layouts of this release's record runs gave:
 
-The compact derivative's views differ in their outline and pins as well as in their timing: its clk_core
-tree delay is 359.0 ps at SS, 262.4 ps at TT and 208.2 ps at FF, its pclk tree delay 75.0 ps at SS, and
-``rec_valid`` leaves 517.7 ps after clk_core at SS into 10 fF. Its clk_core pin allows 1,196.9 ps at SS. The
-dense derivative's views share the compact derivative's outline and pins: its clk_core tree delay is
-377.6 ps at SS, 287.2 ps at TT and 235.1 ps at FF, its pclk tree delay 104.5 ps at SS, ``rec_valid`` leaves
-523.0 ps after clk_core at SS into 10 fF, and its clk_core pin allows 1,193.1 ps at SS. These figures come
-from ``make views-dense views-compact`` in the work tree at commit ``e440e6f``, on the layouts with the
-compact derivative's hold fix.
+.. table:: Clock pins and ``rec_valid`` in the views (ps)
+
+   ============== ======================= ========== ================== ====================
+   layout         clk_core tree delay,    pclk tree  ``rec_valid`` at   clk_core minimum
+                  SS / TT / FF            delay, SS  10 fF, SS/TT/FF    period, SS
+   ============== ======================= ========== ================== ====================
+   fixed base     373.2 / 271.4 / 215.3   70.8       549.1 / 389.6 /    1,249.3 (1,298.7)
+                                                     299.3
+   800 MHz round  373.2 / 271.4 / 215.3   70.8       549.1 / 389.6 /    1,229.9 (1,250.0)
+                                                     299.3
+   900 MHz grade  362.4 / 276.8 / 227.3   64.9       518.9 / 370.1 /    1,073.5 (1,111.1)
+                                                     285.7
+   1 GHz grade    382.6 / 289.4 / 237.0   72.7       568.3 / 398.7 /    960.5 (1,000.0)
+                                                     302.9
+   compact        384.0 / 290.9 / 238.3   101.9      520.7 / 373.2 /    1,235.5 (1,250.0)
+                                                     289.6
+   dense          432.4 / 345.3 / 296.2   112.2      583.7 / 411.0 /    1,223.5 (1,250.0)
+                                                     314.1
+   ============== ======================= ========== ================== ====================
+
+The period in brackets is the layout's own. The 800 MHz round swaps thresholds only, so its tree delays and
+``rec_valid`` are the fixed base's.
 
 The 800 MHz files carry the name ``omu_eco`` in place of ``omu`` (``omu_eco_SS.lib`` with the library
 ``omu_eco_SS``, and so on), the grades' ``omu_900`` and ``omu_1000`` and the derivatives' ``omu_compact`` and
@@ -384,18 +412,11 @@ driving cells and loads of the block's own runs.
 
 After each set is written, the make target checks its three Liberty views (one cell ``omu``, both clock
 pins with their clock tree delay, the arcs above, and at every output a clock-to-output that falls from
-SS to TT to FF) and prints the clock-to-output of ``rec_valid`` at 10 fF at each corner (``make views`` in
-the clean clone of the release run of 1.3): 550.8, 393.5 and 303.7 ps at SS, TT and FF in the fixed base's
-set and in the 800 MHz round's, which did not touch that path, 543.2, 390.2 and 303.6 ps in the grade's and
-520.7, 372.1 and 287.6 ps in the derivative's. The 559.0, 398.7 and 307.1 ps that this paragraph gave before
-were read on the views of release 1.0, whose base had no spare cells.
+SS to TT to FF) and prints the clock-to-output of ``rec_valid`` at 10 fF at each corner (table above).
 ``make views-check-bad`` runs the same check with the SS view given in place of the FF one, and passes
 only when the check fails. The ``work`` folder beside the views holds the session logs, the constraints
 without driving cells that the Liberty views were made from, and ``sources.sha256``, the hashes of the
 files each set was made from.
 
-Every handed-over layout has SIGNOFF PASS with the release bars (run record "Release runs of the base and the
-ECO", section "Release 1.3"). ``make views`` in the clean clone of commit ``9b127c0``, right after its
-release run, built the views of all four from those databases and gave VIEWS PASS for each: the clk_core pin
-allows 1,252.6 ps at SS in the fixed base's set (period 1,298.7 ps), 1,230.0 ps in the round's (1,250 ps),
-1,064.7 ps in the grade's (1,111.1 ps) and 1,213.4 ps in the derivative's (1,250 ps).
+Every handed-over layout has SIGNOFF PASS (run record "Y bounds across the profile wrap"), and ``make views``
+on those databases gave VIEWS PASS for each of the six sets.

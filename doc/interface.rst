@@ -164,7 +164,7 @@ Requests that meet
    ``STATUS`` event and clear in one cycle     the bit stays set
    =========================================== ============================================
 
-The table gives the hand-off databases, which carry the metal-only fix of the core reset. In the base
+The table gives the hand-off databases, which carry the fixed core reset. In the base
 database the first access after a core reset is served normally from the third or fourth pclk edge
 after ``rst_core_n`` rises, by the phase of the clocks, and after a core reset shorter than two pclk
 cycles plus three clk_core cycles an access that ends with ``apb_pslverr`` may have taken effect

@@ -326,8 +326,8 @@ before pclk has seen it.
 The pclk side can raise a request at the very edge at which its own view of the reset rises. Both levels
 cross into clk_core through synchronizers of their own, so the acknowledgement passes three stages and the
 request two, which keeps the acknowledgement from arriving first while the two crossings differ by less than
-a clk_core period. The round that makes the fix checks that they differ by less than half the 800 MHz
-period.
+a clk_core period. The flow checks on each routed layout of the fixed function that they differ by less
+than half its clk_core period, and on the 800 MHz round by less than 625 ps.
 
 A core access in flight when ``rst_core_n`` falls ends as follows, with edge 3 counted from the fall:
 
@@ -351,8 +351,7 @@ stops showing the reset at clk_core edge 3 after ``rst_core_n`` rises once no re
 for pclk. After a core reset shorter than two pclk cycles plus three clk_core cycles an access whose request
 reaches the core just as it leaves reset can then be performed although the pclk side has seen the reset
 and ends it with ``apb_pslverr``, and the first access served normally is the one sampled at pclk edge 3
-counted from clk_core edge 3 after the rise. The metal-only fix of the hand-off databases replaces it with
-the rules above (section "Spare cells", run record of the fix).
+counted from clk_core edge 3 after the rise. The fixed RTL of the hand-off databases keeps the rules above.
 
 An APB reset alone leaves the core running on its last configuration. An access that the core had
 taken but not performed when ``presetn`` fell may or may not take effect. After ``presetn`` rises the
@@ -506,8 +505,8 @@ stay off the chains, and the shift check names any spare scan flop that is clock
 Speed grade at 900 MHz
 ----------------------
 
-The 900 MHz grade is the fixed base (the frozen RTL with the reset fix of the hand-off databases) implemented
-again from synthesis with clk_core at 1.1111 ns. It keeps the function, the cycle counts and the outline:
+The 900 MHz grade is the fixed base (the frozen RTL with the reset fix and the mend of the y bounds)
+implemented again from synthesis with clk_core at 1.1111 ns. It keeps the function, the cycle counts and the outline:
 L stays 22 cycles, a profile takes 16,384 cycles, so the grade runs 54,932 profiles/s, and the die, every
 pin's edge, layer and place, and the spare-cell rules are the base's. pclk, the shift mode at 10 ns, the
 port budgets as shares of the period, the uncertainties and the 5% derate stay as in the base.
@@ -613,14 +612,14 @@ How each unit meets the budget:
 
 No RTL change is needed, since no stage misses at the first placement after repair. Should a later path
 report show a stage whose logic misses the period at SLVT, that stage would be retimed by a patch on the
-grade's copy of the RTL, named with its report, keeping L, the cycle count and every output; the base, the
-fix and the 800 MHz round keep the frozen RTL.
+grade's copy of the RTL, named with its report, keeping L, the cycle count and every output; the fixed base
+and the 800 MHz round keep the fixed RTL.
 
 Speed grade at 1 GHz
 --------------------
 
 The 1 GHz grade is the top speed bin, for the fastest belts. It is the fixed block (the frozen RTL with the
-reset fix) implemented again from synthesis with clk_core at 1.0 ns, on the base's die, core and pins, as the
+reset fix and the mend of the y bounds) implemented again from synthesis with clk_core at 1.0 ns, on the base's die, core and pins, as the
 900 MHz grade is. Function, cycle counts and ports are the fixed block's: open-object capacity 128, the 21
 macros at full size, L = 22 constant and one label decision a cycle with no stall. A profile takes 16,384
 cycles, so the grade runs 61,035 profiles/s. pclk at 10 ns, the shift mode at 10 ns, the port budgets as
@@ -733,10 +732,10 @@ Thresholds
 Synthesis at 1 ns with every threshold offered gives 64,524 cells (15,087 registers, 36,078 um2), of which
 2,456 are SLVT (3.8%), against 2,258 (3.5%) at 1.1111 ns. Repair after placement, after the tree and at
 global routing swaps thresholds by slack at the grade's period. The routed trial has 4.4% SLVT of 80,960
-standard cells, and the grade as built 6.7% of 84,937, far below the 32% cap (we had expected under 6%). The
+standard cells, and the grade as built 4.9% of 86,069, far below the 32% cap (we had expected under 6%). The
 flip-flops stay in LVT as in every level, since a faster flip-flop would buy about 15 ps on every path at the
 cost of the leakage of 15,000 cells, and no group needs it. The path-group report gives the flavours of each
-group's worst path: on the routed grade the label group's worst path has 16 SLVT cells of 21, the feature
+group's worst path: on the routed grade of release 1.5 the label group's worst path has 16 SLVT cells of 21, the feature
 entries' 18 of 24, and the state banks' write data 1 of 19.
 
 Bench
@@ -799,7 +798,7 @@ their data flow ends, and no path report at 1 ns points at a memory's place. The
 Compact derivative
 ------------------
 
-The compact derivative is the fixed base (the frozen RTL with the reset fix of the hand-off databases)
+The compact derivative is the fixed base (the frozen RTL with the reset fix and the mend of the y bounds)
 implemented again from synthesis with clk_core at 1.25 ns on a die of its own, about a quarter smaller than the
 base's. The SoC carries four OMUs, so the area counts four times. The derivative keeps the function, the ports and
 their names, all 21 macros at full size, the cycle counts (L = 22, 16,384 cycles a profile, so 48,828 profiles/s)
@@ -918,7 +917,7 @@ estimate reads the wire about 17 ps slower at FF than the extraction (design rev
 derivative", "Fourth derivative").
 
 The derivative carries spare clusters by the base's stage, mix and reach rules, found by query on its own
-placement: 43 clusters (30 by bin, 10 over the risk units and 3 for reach), 774 cells. Global placement leaves
+placement: 41 clusters (30 by bin, 10 over the risk units and 1 for reach), 738 cells. Global placement leaves
 some registers over the memories, so a center that must move goes only to a register outside every memory and
 its halo; without that rule two clusters for reach went over the second colour bank, and legalization put
 their cells up to 25 um away (run record "Compact derivative").

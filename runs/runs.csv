@@ -82,3 +82,14 @@ release_1_5,release run of the 900 MHz grade (rerun after its sign-off was kille
 release_1_5,release run of the compact derivative,32.1,0,11.0,0,0,,953eafa,make signoff SIGNOFF_FLAGS=--release
 release_1_5,release run of the dense derivative,62.5,0,7.1,0 (4 M6 edges at reduced capacity),0,,953eafa,make signoff SIGNOFF_FLAGS=--release
 release_1_5,release run of the 1 GHz grade (second lane again),31.9,0,9.2,0,0,,953eafa,make signoff-lane-grades SIGNOFF_FLAGS=--release SIGNOFF_CORES=4
+metal_fix_frozen,fixed base (metal-only fix) with the frozen check by name,53.1,0,8.9,0,0,,cf1748b,make fix-signoff SIGNOFF_FLAGS="-j 7"
+bounds_wrap,first layout of the fixed base (spare cell stage stopped),not run,not run,not run,not routed,not routed,,5ff7f0e (work tree),make fix-finish
+bounds_wrap,record run of the fixed base (gate-level runs failed on the bench's uncleared info word),,,,,,,5ff7f0e,make fix-signoff SIGNOFF_FLAGS="--record -j 7"
+bounds_wrap,record run of the fixed base,60.7,0,7.5,0,0,,55ddd20,make fix-signoff SIGNOFF_FLAGS="--record -j 7"
+bounds_wrap,record run of the 800 MHz round,26.5,0,7.5,0,0,,55ddd20,make eco-signoff SIGNOFF_FLAGS="--record -j 7"
+bounds_wrap,record run of the 900 MHz grade,46.9,0,4.4,0 (1 edge at reduced capacity),0,,55ddd20,make signoff-900 SIGNOFF_FLAGS="--record -j 7"
+bounds_wrap,record run of the 1 GHz grade,49.6,0,8.2,0 (3 edges at reduced capacity),0,,55ddd20,make signoff-1000 SIGNOFF_FLAGS="--record -j 7"
+bounds_wrap,record run of the compact derivative (failed clocks: port skew 63.4 ps),,,,0,0,,55ddd20,make signoff-compact SIGNOFF_FLAGS="--record -j 7"
+bounds_wrap,own checks of the dense derivative (chain trace stopped; sign-off not run),,,,,,,55ddd20,make signoff-dense SIGNOFF_FLAGS="--record -j 7"
+bounds_wrap,record run of the compact derivative,30.5,0,11.0,0,0,,d15276e,make signoff-compact SIGNOFF_FLAGS="--record -j 7"
+bounds_wrap,record run of the dense derivative (failed design: 13 bench runs),42.2,0,10.4,0 (4 edges at reduced capacity),0,,d15276e,make signoff-dense SIGNOFF_FLAGS="--record -j 7"
