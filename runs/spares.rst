@@ -12,8 +12,9 @@ Insertion
 .. image:: ../doc/omu_spares.png
    :width: 600
 
-The picture (``make spares-picture``) shows the clusters over the fixed base, coloured by the reason each was
-placed for, with the eight spares that the core-reset fix used in red.
+The picture (``make spares-picture`` at commit ``cf1748b``, where the metal-only fix still runs) shows the
+clusters over the fixed base of that commit, coloured by the reason each was placed for, with the eight spares
+that the core-reset fix used in red.
 
 .. code-block:: text
 
