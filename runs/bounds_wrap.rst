@@ -195,9 +195,50 @@ the thirteenth run; its whole sign-off with the twelve runs is the release run b
 Release runs
 ------------
 
-The six sign-offs with the release bars were started from a clean clone of commit ``3800938`` beside the locked
-copy, two lanes of three on 7 cores each (fixed base, 800 MHz round and compact derivative; 900 MHz grade,
-1 GHz grade and dense derivative). They were still running when this record was written.
+The six sign-offs with the release bars ran from a clean clone of commit ``ea9bb36`` beside the locked copy,
+after ``make finish compact-floorplan fix-sources`` (the base to GDS, the compact derivative's floorplan and
+the fixed bench), in two lanes of three with 7 cores each: ``make fix-signoff``, ``make eco-signoff`` and
+``make signoff-compact`` in one, ``make signoff-900``, ``make signoff-1000`` and ``make signoff-dense`` in the
+other, each with ``SIGNOFF_FLAGS="--release -j 7"``. The whole ran 97.5 minutes and every run gave SIGNOFF
+PASS with 30 checks. The last lines of each report, with the build folder cut from the mutants' paths:
+
+.. code-block:: text
+
+   note: not a full proof: 366 of 47165 compare points rest on 20000 random cycles (u_feature.stage2_ax_part[0][10], ...)
+   note: survivor 16 (all): rtl/omu_rf_64x64.sv:14: u_label.merge_queue.write_mask[16] stuck at 0 at pin wmask_in of u_label.merge_queue.macro
+   note: survivor 107 (control): rtl/omu_peak_lane.sv:167: u_core_reset_sync.stage2 stuck at 1 in 'if (reset) begin', in the logic of g_lane[1].u_peak_lane.stage3_head
+   SIGNOFF PASS omu_fix: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   note: not a full proof: 366 of 47165 compare points rest on 20000 random cycles (...)
+   note: survivor 16 (all) and survivor 107 (control), as above
+   SIGNOFF PASS omu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   note: not a full proof: 361 of 47165 compare points rest on 20000 random cycles (...)
+   note: survivor 16 (all) and survivor 107 (control), as above
+   SIGNOFF PASS omu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   note: not a full proof: 568 of 47165 compare points rest on 20000 random cycles (u_feature.fetch_x[10], ...)
+   note: survivor 16 (all) and survivor 107 (control), as above
+   SIGNOFF PASS omu_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   note: not a full proof: 562 of 47165 compare points rest on 20000 random cycles (u_feature.fetch_x[0], ...)
+   note: survivor 16 (all) and survivor 107 (control), as above
+   SIGNOFF PASS omu_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   note: not a full proof: 618 of 54845 compare points rest on 20000 random cycles (u_feature.entry_valid[136], ...)
+   note: survivor 16 (all) and survivor 108 (control), the same two mutants as above
+   SIGNOFF PASS omu_dense: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The slacks of the release runs equal those of the record runs to the tenth of a picosecond (setup at SS and
+hold at FF: fixed base +60.7 and +7.5 ps, 800 MHz round +26.5 and +7.5, 900 MHz grade +46.9 and +4.4, 1 GHz
+grade +49.6 and +8.2, compact derivative +30.5 and +11.0, dense derivative +42.2 and +10.4; ``report.json`` of
+each run). The routed DEFs are byte for byte those of the record runs (SHA-1 ``647b8b7``, ``800e66e``,
+``f97af72``, ``778ba25``, ``c5da6d8``, ``b011300``), and the base, built as the fixed base's reference, again
+gave ``973f445``. Each of the six release draws caught 29 of the 30 counted mutants over all modules (two
+more were proved equivalent and set aside: the calibration's busy term stuck at 1 and a clock gate's test
+enable stuck at 1) and 19 of 20 in the control draw (96.7% and 95%); in the dense run one of the 29 was
+caught by the bench hanging (a constant of the record output's last-beat term inverted). The survivor over all modules is the stuck bit of the merge
+queue's write mask, which the record runs' draws did not hold; the control survivor is the lost reset of lane
+1's ``stage3_head``, as in the record runs. Both stand among the README's known weaknesses.
+
+A first release run of the six, from a clean clone of ``3800938`` on the machine before this one, gave
+SIGNOFF PASS with 30 checks for each as well; its build folder went with that machine, so no excerpt of it is
+given here and its figures are not used.
 
 Not run or not checked
 ----------------------

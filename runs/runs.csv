@@ -93,3 +93,9 @@ bounds_wrap,record run of the compact derivative (failed clocks: port skew 63.4 
 bounds_wrap,own checks of the dense derivative (chain trace stopped; sign-off not run),,,,,,,55ddd20,make signoff-dense SIGNOFF_FLAGS="--record -j 7"
 bounds_wrap,record run of the compact derivative,30.5,0,11.0,0,0,,d15276e,make signoff-compact SIGNOFF_FLAGS="--record -j 7"
 bounds_wrap,record run of the dense derivative (failed design: 13 bench runs),42.2,0,10.4,0 (4 edges at reduced capacity),0,,d15276e,make signoff-dense SIGNOFF_FLAGS="--record -j 7"
+bounds_wrap,release run of the fixed base,60.7,0,7.5,0,0,,ea9bb36,make fix-signoff SIGNOFF_FLAGS="--release -j 7"
+bounds_wrap,release run of the 800 MHz round,26.5,0,7.5,0,0,,ea9bb36,make eco-signoff SIGNOFF_FLAGS="--release -j 7"
+bounds_wrap,release run of the compact derivative,30.5,0,11.0,0,0,,ea9bb36,make signoff-compact SIGNOFF_FLAGS="--release -j 7"
+bounds_wrap,release run of the 900 MHz grade,46.9,0,4.4,0 (1 edge at reduced capacity),0,,ea9bb36,make signoff-900 SIGNOFF_FLAGS="--release -j 7"
+bounds_wrap,release run of the 1 GHz grade,49.6,0,8.2,0 (3 edges at reduced capacity),0,,ea9bb36,make signoff-1000 SIGNOFF_FLAGS="--release -j 7"
+bounds_wrap,release run of the dense derivative,42.2,0,10.4,0 (4 edges at reduced capacity),0,,ea9bb36,make signoff-dense SIGNOFF_FLAGS="--release -j 7"
